@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Chaudiere-TP Tier Partitioner Specification
-==========================================
+===========================================
 
 .. sectnum::
 
@@ -33,11 +33,27 @@ A set is ``WAYS`` x 16 bits and a miss curve has 17 points in every build.
 Both memories have typical-only timing views, so every figure that rests on
 them is an estimate and carries the 10% typical-view derate.
 
-Clocks, Resets and Modes
-========================
+Normal operation
+----------------
 
-Clocks
-------
+Port *p* delivers two records a cycle on ``rec_in_p``\ *p*, and the tag slice
+``u_slice_``\ *p* serves them. Records flow from the west edge to the east edge
+through the top's stations and the slice, in order and with a fixed latency,
+and each leaves with its class. A record that is valid, bound to its port and
+sampled is a lookup. It reads its set from one of the slice's two tag banks,
+updates the recency order of the set and sends one event to the allocator. A
+slice serves one lookup a cycle in each bank, so the block serves up to eight
+lookups and updates a cycle when every lane pair falls into different banks.
+
+The allocator counts the events of each device by stack position. An epoch
+timer raises a tick every ``cfg_epoch_cycles`` cycles. At each tick the epoch
+engine scans and decays the counts, builds one miss curve per device, takes
+its lower convex hull, shares ``cfg_total_ways`` ways between the devices and
+sends 16 quota words on the quota stream. Software sets the configuration and
+reads the counts through the APB port.
+
+Clocks and Modes
+================
 
 The block has two clocks, which are asynchronous to each other.
 
@@ -49,51 +65,12 @@ pclk     10 ns          10 ns           10 ps, 30 ps
 ======== ============== =============== ==================================
 
 The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
-(both 1, clocks at 100 MHz).
+(both 1, clocks at 100 MHz). Cycle numbers in this specification count rising
+edges of ``clk``, and edge R is defined in `Reset timing`_.
 
-Reset timing
-------------
-
-``rst_n`` and ``presetn`` are active low and asynchronous at the pins. Each is
-sampled by a two-stage synchronizer in its own domain, and the logic uses the
-synchronized reset synchronously. Assertion therefore needs a running clock.
-
-Cycle numbers in this specification count rising edges of ``clk``. Edge R is
-the first edge at which the top's ``rst_n`` synchronizer samples ``rst_n``
-high. The top's own ``clk`` logic leaves reset at edge R+1. Each partition
-registers the synchronized reset once at its boundary and leaves reset at edge
-R+2.
-
-The minimum lengths are given in the next table. A shorter pulse is not
-supported.
-
-========= ============================== =========================================================
-Reset     Minimum low time               Covers
-========= ============================== =========================================================
-rst_n     4 pclk periods (40 ns),        the ready flag's crossing into pclk and the bridge's
-          with clk and pclk running      reaction to it
-presetn   4 pclk periods (40 ns),        the request's fall seen in clk, the cancel of a waiting
-          with clk and pclk running      access, and the acknowledge's return to low
-========= ============================== =========================================================
-
-What each reset does alone
---------------------------
-
-``rst_n`` alone returns every ``clk`` register to its reset value. The
-configuration registers take their defaults, every count returns to zero, the
-tag banks are swept again, the counter macros and the curve memory are cleared
-again, the epoch timer restarts and the quota station is emptied. While the
-``clk`` domain is in reset, ``rec_out_p*`` carry ``valid`` low on both lanes,
-``quota_valid`` is low and record inputs are ignored. The ready flag falls, so
-the APB bridge answers every access with ``apb_pslverr`` until the flag has
-crossed back to ``pclk`` (section on the APB bridge).
-
-``presetn`` alone returns the ``pclk`` side of the APB bridge to idle. Records,
-quotas, configuration and counts are not disturbed. The ``clk`` side cancels an
-access that waits for a counter port when it sees the request fall. A write
-that reached the ``clk`` side before the request fell takes effect, and one that
-did not is lost. Software must treat a write in flight at ``presetn`` as
-undetermined and write it again.
+``test_mode`` is a static input that marks the test modes for the chip's test
+controller. It is held by case analysis in every mode and is not read by the
+logic of this block.
 
 Records and Classes
 ===================
@@ -250,11 +227,11 @@ forwarding mux is its own copy and drives nothing else.
 Initialization sweep
 --------------------
 
-At reset every bank writes each of its 128 rows to the empty state: ways 0 to
-``WAYS``-1 with tag ``12'hFFF`` and recency equal to the way number, and ways
-``WAYS`` to 15 zero. The sweep starts when the slice leaves reset and ends
-before the first lookup (records sampled at R+136 or later). No events are sent
-while it runs.
+At reset every bank writes each of its 128 rows to the empty state, that is
+ways 0 to ``WAYS``-1 with tag ``12'hFFF`` and recency equal to the way number,
+and ways ``WAYS`` to 15 zero. The sweep starts when the slice leaves reset and
+ends before the first lookup (records sampled at R+136 or later). No events are
+sent while it runs.
 
 Events and status
 -----------------
@@ -279,7 +256,8 @@ Counter macro 2\ *s*\ +\ *l* belongs to lane *l* of slice *s*. Its word address
 is ``{device[1:0], position[4:0]}`` and its word is
 ``{write_count[31:0], read_count[31:0]}``. An event adds one to the write count
 when its ``write`` bit is set and to the read count otherwise. Counts saturate
-at 2\ :sup:`32`-1.
+at 2\ :sup:`32`-1. The register map numbers the eight counter lanes 0 to 7 by
+their macro, so counter lane 2\ *s*\ +\ *l* serves lane *l* of slice *s*.
 
 Each lane runs a read-modify-write pipeline at one operation a cycle. An
 operation takes the lane's read port at edge *e*, and its result is written at
@@ -301,7 +279,9 @@ Clear sweep
 At reset the allocator writes every word of every counter macro and of the
 curve memory to zero, starting when the allocator leaves reset. The counter
 macros are clear before the first event arrives. Register reads of counter
-words wait until the clear has ended.
+words wait until the clear has ended. The clear of the curve memory takes at
+least 256 cycles, so the clear ends after the sweeps of the tag banks, and it
+ends at or before edge R+264. STATUS bit 0 is set from then on.
 
 Epoch timer
 -----------
@@ -310,12 +290,14 @@ The epoch timer is zero at edge R+264 and increments by one at each later edge.
 At the edge where it would reach ``cfg_epoch_cycles`` (compared as greater or
 equal), the tick is raised and the timer restarts from zero. With a constant
 ``cfg_epoch_cycles`` of *E*, tick *j* (from 1) is raised at edge
-R+264+\ *jE*.
+R+264+\ *jE*. The timer reads ``cfg_epoch_cycles`` at every edge, so a new
+value takes effect at once and is not latched by an epoch.
 
-A tick raised while an epoch is running, from its scan start until its last
-quota word is accepted at the top's quota port, is held and counted as an
-overrun. Further ticks while one is held are counted as overruns and merged
-with it. A held tick starts its scan once the running epoch ends.
+A tick raised while an epoch is pending or running, from the tick that starts
+it up to and including the edge at which its last quota word is accepted at the
+top's quota port, is held and counted as an overrun. Further ticks while one is
+held are counted as overruns and merged with it. A held tick starts its scan
+once the running epoch ends.
 
 Epoch steps
 -----------
@@ -356,8 +338,9 @@ after that edge affects only the next epoch.
    *x*\ :sub:`a` <= *w* < *x*\ :sub:`b`, and its gain is
    (P(*x*\ :sub:`a`) - P(*x*\ :sub:`b`)) / (*x*\ :sub:`b` - *x*\ :sub:`a`).
    Gains are compared exactly by cross multiplication, and a tie goes to the
-   lower device. The step ends when the total is given out or every device
-   holds ``WAYS``. Leftover ways stay unassigned.
+   lower device. A device with a gain of zero still takes ways in this order.
+   The step ends when the total is given out or every device holds ``WAYS``.
+   Leftover ways stay unassigned.
 7. Quotas. The engine sends 16 quota words ``{device[3:0], pages[27:0]}`` in
    device order, with pages = ways x ``cfg_pages_per_way``. The product fits in
    28 bits because ways is at most 16 and ``cfg_pages_per_way`` has 24 bits.
@@ -401,9 +384,16 @@ data, and ``apb_pready`` stays low until the acknowledge returns.
 - If the flag falls while a request is outstanding, the bridge drops the
   request and completes the access with ``apb_pslverr``.
 - After its reset the ``clk`` side takes a request only once it has seen the
-  request low. It cancels an access that waits for a counter port when it sees
-  the request fall.
+  request low. It cancels a counter read that is still waiting, for the clear
+  or for its lane's read port, when it sees the request fall.
 - The bridge raises a new request only after it has seen the acknowledge low.
+- The bridge serves an access that it first sees already in its access phase,
+  for example the first access after ``presetn``.
+- The ready flag's synchronizer has no reset of its own and follows the flag,
+  so ``presetn`` alone does not lower it and the first access after
+  ``presetn`` alone is served normally.
+- An access completed with ``apb_pslverr`` because the ready flag is low
+  returns read data zero.
 - An access to an unmapped address completes with ``apb_pslverr`` and read
   data zero. A write to a read-only register is ignored and completes without
   an error.
@@ -435,9 +425,89 @@ Address           Name                    Access Reset       Contents
 0x2000 + ...      COUNTER                 RO     0           counter words, see below
 ================= ======================= ====== =========== ==============================================
 
-Unused bits read as zero and are ignored on writes. A counter word of lane *l*,
-local device *d*, position *p* and half *h* (0 for the read count, 1 for the
-write count) is at 0x2000 + 0x400\ *l* + 0x100\ *d* + 8\ *p* + 4\ *h*, for *p*
-from 0 to 31. Positions 17 to 31 are never written and read zero. A counter
-read is served through the lane's read port (section on port priority) and
-waits until the clear sweep has ended.
+Unused bits read as zero and are ignored on writes. INFO is a constant of the
+build. Its bits 4:0 hold ``WAYS`` and its bits 31:16 hold 0x5450 (``TP`` in
+ASCII). Every address that the table does not list is unmapped.
+
+A counter word of lane *l*, local device *d*, position *p* and half *h* (0 for
+the read count, 1 for the write count) is at
+0x2000 + 0x400\ *l* + 0x100\ *d* + 8\ *p* + 4\ *h*, for *p* from 0 to 31.
+Positions 17 to 31 receive no events and read zero. A counter read is served
+through the lane's read port (`Port priority`_) and waits until the clear
+sweep has ended.
+
+Counts and status
+-----------------
+
+The counts change as given in the next table. Each holds at 2\ :sup:`32`-1.
+
+=================== ==================================================================
+Count               Increment
+=================== ==================================================================
+DROP_COUNT[s]       one for each lane 1 lookup of slice *s* dropped with class 30
+BIND_ERR_COUNT[s]   the number of valid, wrongly bound records of slice *s* in the
+                    cycle (0, 1 or 2), whether or not the sweep has ended
+LOST_EVENT_COUNT[l] one for each event of counter lane *l* that loses the read port
+OVERRUN_COUNT       one for each tick that is held or merged with a held tick
+EPOCH_COUNT         one at each scan start
+=================== ==================================================================
+
+Every event with ``valid`` set is therefore either counted in its counter word
+or counted as lost, exactly once. A counter word changes only by events, by
+the decay of the epoch scan and by the clear sweep.
+
+STATUS bit 0 is low from ``rst_n`` until the clear sweep of the allocator has
+ended and then stays high. STATUS bit 1 is high from an epoch's scan start
+until its 16th quota word is accepted. Because the APB clock is asynchronous,
+a read of a count or of STATUS returns the value held at one edge during the
+access.
+
+Resets
+======
+
+Reset timing
+------------
+
+``rst_n`` and ``presetn`` are active low and asynchronous at the pins. Each is
+sampled by a two-stage synchronizer in its own domain, and the logic uses the
+synchronized reset synchronously. Assertion therefore needs a running clock.
+
+Edge R is the first edge at which the top's ``rst_n`` synchronizer samples
+``rst_n`` high. The top's synchronized reset is released after edge R+1, so
+edge R+1 is the last edge at which the top's ``clk`` registers are held in
+reset, and the input stations sample their first records at edge R+2. Each
+partition registers the synchronized reset once at its boundary and is released
+one edge later, so its registers load normally from edge R+3.
+
+The minimum lengths are given in the next table. A shorter pulse is not
+supported.
+
+========= ============================== =========================================================
+Reset     Minimum low time               Covers
+========= ============================== =========================================================
+rst_n     4 pclk periods (40 ns),        the ready flag's crossing into pclk and the bridge's
+          with clk and pclk running      reaction to it
+presetn   4 pclk periods (40 ns),        the request's fall seen in clk, the cancel of a waiting
+          with clk and pclk running      access, and the acknowledge's return to low
+========= ============================== =========================================================
+
+What each reset does alone
+--------------------------
+
+``rst_n`` alone returns every ``clk`` register to its reset value. The
+configuration registers take their defaults, every count returns to zero, the
+tag banks are swept again, the counter macros and the curve memory are cleared
+again, the epoch timer restarts and the quota station is emptied. A running
+epoch is abandoned, and its quota words that were not accepted are lost. While
+the ``clk`` domain is in reset, ``rec_out_p*`` carry ``valid`` low on both
+lanes, ``quota_valid`` is low and record inputs are ignored. The ready flag
+falls, so the APB bridge answers every access with ``apb_pslverr`` until the
+flag has crossed back to ``pclk`` (`APB bridge`_).
+
+``presetn`` alone returns the ``pclk`` side of the APB bridge to idle. While
+that side is in reset, ``apb_pready`` is low, so no access completes. Records,
+quotas, configuration and counts are not disturbed. The ``clk`` side cancels a
+waiting counter read when it sees the request fall. A write that reached the
+``clk`` side before the request fell takes effect, and one that did not is
+lost. Software must treat a write in flight at ``presetn`` as undetermined and
+write it again.

@@ -1,0 +1,124 @@
+===========================================
+Chaudiere-TP Tier Partitioner Design Review
+===========================================
+
+.. sectnum::
+
+Findings
+========
+
+The architecture of the tier partitioner was reviewed against the requirements
+before design work began. The review worked concrete cases through the plan
+step by step and reports only faults that it could show with a failing case.
+Every fix below is now part of the Chaudiere-TP Specification, of its floorplan
+and clocking plan or of the sign-off setup, and none relaxes a target. A serious finding
+breaks the function or misses a target. A minor one degrades a result, a count
+or a budget figure without breaking the function.
+
+The findings are listed in the next table. A bench run is a run of the
+top-level testbench, and the other entries name the reference model, a sign-off
+check or one of the project's own scripts.
+
+=== ========================================== ======== ========================================== ==============================
+ID  Failing case                               Severity Fix                                        Covered by
+=== ========================================== ======== ========================================== ==============================
+R1  With ``rst_n`` low and ``presetn`` high,   serious  A ready flag crosses from ``clk`` to       bench run apb_reset
+    an APB write raises the request and                 ``pclk``. While it is low the bridge
+    ``apb_pready`` stays low for the whole              answers with ``apb_pslverr`` and raises no
+    reset. When ``rst_n`` ends, the held                request, an outstanding request is dropped
+    request performs the write on reset state           with ``apb_pslverr``, and the ``clk`` side
+    and completes with OKAY.                            takes a request only after seeing it low.
+R2  Only the tag banks were swept at reset. In serious  After ``rst_n`` the allocator clears every bench run resets, on RTL and
+    a 12-way build, counter positions 12 to 15          word of the counter macros and the curve   netlist, from random and
+    keep their power-up contents, and M(0) to           memory, from the same registered reset as  all-ones memory contents
+    M(12) carry them into every curve and               the sweeps.
+    quota.
+R3  With ``cfg_total_ways`` above 16 x         serious  An epoch latches its configuration, the    bench run epoch_config
+    ``WAYS`` (256 in a 12-way build), every             allocation ends when the total is given
+    device holds 12 ways after 192 and the              out or every device holds ``WAYS``, and
+    allocation never ends, so no quota leaves           the timer compares as greater or equal.
+    and every later tick overruns. A change of
+    ``cfg_total_ways`` or ``cfg_epoch_cycles``
+    within an epoch has the same risk.
+R4  ``quota_ready`` was registered at the top  serious  The quota station is a four-word FIFO that bench run quota_stall
+    port and again at the allocator boundary,           returns credits to the allocator, and a
+    so the allocator saw a stop two cycles              word counts as accepted at the top port.
+    late and overran a one-word quota station.
+R5  At a sampling rate of 1 in 8, a valid but  serious  Only two lookups (valid, bound, sampled,   bench run conflicts
+    unsampled lane 0 record in the bank of a            after the sweep) conflict.
+    sampled lane 1 record dropped the lane 1
+    lookup. Lane 1 lost half of its lookups
+    instead of one in sixteen.
+R6  The register file's Liberty charges 1.345  serious  Sign-off reads run-time copies of the      sign-off power and IR-drop
+    pJ on every edge of both clock pins (5.4            macro Liberty files without internal-power checks at every level
+    mW at 1 GHz against the 1.2 mW estimate),           groups, made by a committed script, and
+    and sign-off adds ``macro_mw`` on top.              takes macro power from the estimates.
+    Macro power came to about five times the
+    figure behind the IR-drop limit.
+R7  A slice draws more than 1 W/mm2. With one  serious  Source points lie along the M9 straps      sign-off IR-drop check at
+    source point per bump at a 50 um pitch,             under each 16 um pad, and the grid pitch   every level, and the sum of
+    the top's drop comes to about 2.2%, above           is derived from the workload power.        the top's and the worst
+    its 2% share.                                                                                  partition's drop against 3%
+R8  Hold buffers were budgeted for             serious  All three sources are budgeted, the write  hold-buffer area script on
+    inter-partition paths only. The 3,274               masks are tied, and the macro clock pins   each routed level, flat hold
+    macro inputs need 55 ps of hold at every            hang on the register tree, clocked early   at SS and FF
+    corner, about 16,400 buffers at five an             by a scripted offset.
+    input, and with about 5,000 for
+    inter-partition bits and 3,450 for shift
+    paths the total exceeds the 10% cap.
+R9  A single binding-error pulse a cycle       minor    A 2-bit count a cycle, and only valid      bench run conflicts
+    counted only one of two wrongly bound               records are checked.
+    lanes, and an idle lane with any device
+    field counted an error.
+R10 An event lost to a register read falls in  minor    A register read waits up to 32 cycles for  bench run counter_reads
+    a cycle set by the asynchronous APB clock,          a cycle without an event. Quotas are
+    so the model cannot predict it.                     compared with the model only where no
+                                                        counted event meets a register read, and
+                                                        counted plus lost events must equal the
+                                                        events sent.
+R11 With a decay shift of 2, a count of 3      minor    The decrement is rounded up, c - ceil(c /  bench run decay, reference
+    never falls, so an idle device keeps a              2^s).                                      model
+    sloped curve and takes spare ways.
+R12 In a 12-way build, curve points 13 to 16   minor    M(k) is formed for k = 0 to 16, and points reference model hull tests at
+    were undefined, and zeros there would pull          above ``WAYS`` repeat the point at         ``WAYS`` 12 and 16
+    the hull down.                                      ``WAYS``.
+R13 The tag-loop figures swapped the Liberty's minor    The loop has its own register copy that    routed setup at SS on the
+    218 ps and the derated 240 ps, and a                drives only the forwarding mux, with about tag-loop paths of tp_slice
+    forwarding register that also drives the            840 ps for the loop.
+    write pins has about 150 ps of
+    clock-to-QN, not 90.
+R14 The hold budget between partitions left    minor    The need is 10 ps, plus 10% of the         flat hold report on every
+    out the 15 ps tap spread and used the SS            unshared latency at FF, plus 15 ps, less   inter-partition path at SS and
+    latency.                                            the launching clock-to-QN, split once      FF
+                                                        between the two sides.
+R15 With ``quota_ready`` registered at the     serious  The FIFO pops on ``quota_valid`` and the   bench run quota_stall, with
+    port, the quota FIFO popped on the                  unregistered ``quota_ready``, which has    stalls in every cycle position
+    previous cycle's ready. As ready fell, a            520 ps after the 450 ps input delay and 30
+    word was popped that the consumer never             ps of uncertainty. Only the credits to the
+    took, and as it rose a word was taken               allocator are registered.
+    twice, so device 5 received no quota and
+    device 6 two.
+R16 An early tick latched new ``cfg_`` values  serious  The engine latches the configuration at    bench run epoch_config,
+    while the previous epoch was still sending          the scan start, and a held epoch uses the  rewriting
+    quotas. Its last words used the next                values present at its own scan start.      ``cfg_pages_per_way`` and
+    epoch's ``cfg_pages_per_way``, and the                                                         ``cfg_total_ways`` during a
+    tier was overcommitted (128,000 pages                                                          quota stall with a held tick,
+    planned, 192,000 given).                                                                       and the reference model
+R17 After ``presetn`` alone, the ``clk`` side  serious  The ``clk`` side cancels a waiting read    bench run apb_reset, asserting
+    could still hold an abandoned counter               when it sees the request fall, and the     ``presetn`` during a waiting
+    read, waiting for the clear or behind an            minimum ``presetn`` length of four         counter read and then reading
+    epoch scan, and acknowledged the next               ``pclk`` periods covers that crossing and  another register
+    request with the old read's data.                   the acknowledge's return to low.
+=== ========================================== ======== ========================================== ==============================
+
+What Was Checked
+================
+
+The review read the requirements, the architecture plan and the kit's views of
+the two memory macros (LEF and Liberty). It recomputed the plan's areas, pin
+counts, timing and hold budgets, the clock and power plans and the design's own
+hazards by hand. Nothing was run, neither synthesis, flow nor simulation, so
+every figure in the table is a hand estimate.
+
+A later change to the architecture gets the same review, and its findings are
+added to this table.
