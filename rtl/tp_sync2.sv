@@ -1,0 +1,24 @@
+// ============================================================================
+// tp_sync2.sv  Two-stage synchronizer
+// ============================================================================
+
+module tp_sync2 (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first <= 1'b0;
+      q     <= 1'b0;
+    end else begin
+      first <= d;
+      q     <= first;
+    end
+  end
+
+endmodule
