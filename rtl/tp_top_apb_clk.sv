@@ -82,8 +82,6 @@ module tp_top_apb_clk (
     if (!rst_n) begin
       state       <= STATE_IDLE;
       ack         <= 1'b0;
-      rdata       <= '0;
-      error       <= 1'b0;
       reg_req     <= 1'b0;
       reg_addr    <= '0;
       drain_count <= '0;
@@ -104,8 +102,6 @@ module tp_top_apb_clk (
             state    <= STATE_ALLOC;
           end else begin
             ack   <= 1'b1;
-            error <= !(decode_local | decode_alloc);
-            rdata <= (decode_local & !write) ? local_rdata : '0;
             state <= STATE_DONE;
           end
         end
@@ -118,8 +114,6 @@ module tp_top_apb_clk (
           end else if (reg_ack) begin
             reg_req <= 1'b0;
             ack     <= 1'b1;
-            error   <= 1'b0;
-            rdata   <= reg_rdata;
             state   <= STATE_DONE;
           end
         end
@@ -131,6 +125,20 @@ module tp_top_apb_clk (
           end
         end
       endcase
+    end
+  end
+
+  // Held read data and error
+  // Not cleared by rst_n. An acknowledge raised just before a reset is still
+  // crossing to pclk after the reset has cleared it, and pclk can take it as an
+  // answer, so the data it answers for must stay as it was.
+  always_ff @(posedge clk) begin
+    if (state == STATE_DECODE && !(decode_alloc & !write)) begin
+      error <= !(decode_local | decode_alloc);
+      rdata <= (decode_local & !write) ? local_rdata : '0;
+    end else if (state == STATE_ALLOC && request_sync && reg_ack) begin
+      error <= 1'b0;
+      rdata <= reg_rdata;
     end
   end
 
