@@ -245,8 +245,8 @@ A2   An APB access outstanding when ``rst_n``     The access completes with ``ap
      falls                                        acknowledge reached ``pclk`` before the ready flag fell. Its
                                                   effect is undone by the reset in either case.
 A3   An APB access that starts in the first       It completes with ``apb_pslverr`` if the ready flag has not
-     ``pclk`` cycle after ``rst_n`` rises         yet crossed, and normally otherwise. The flag rises as the
-                                                  ``clk`` domain leaves reset at edge R+1 and then needs two
+     ``pclk`` cycle after ``rst_n`` rises         yet crossed, and normally otherwise. The flag is a register
+                                                  that rises at edge R+2 and then needs two
                                                   ``pclk`` edges to cross. A counter read then waits for the
                                                   clear.
 A4   An APB access in progress when ``presetn``   The access is abandoned and the ``pclk`` side returns to idle.

@@ -42,6 +42,7 @@ module tp_top #(
 
   logic                   clk_rst_n;
   logic                   pclk_rst_n;
+  logic                   clk_ready;
 
   logic [3:0][111:0]      rec_in;
   logic [3:0][111:0]      west;
@@ -276,8 +277,18 @@ module tp_top #(
   // APB bridge and registers
   // ==========================================================================
 
-  // The synchronized rst_n is the ready flag. It is low while the clk domain
-  // is in reset and rises at edge R+1.
+  // Ready flag
+  // A register of its own, so that the pclk synchronizer sees one flop and not
+  // the reset's buffer tree. It is low while the clk domain is in reset and
+  // rises at edge R+2.
+  always_ff @(posedge clk) begin
+    if (!clk_rst_n) begin
+      clk_ready <= 1'b0;
+    end else begin
+      clk_ready <= 1'b1;
+    end
+  end
+
   tp_top_apb_pclk u_apb_pclk (
     .pclk          (pclk),
     .rst_n         (pclk_rst_n),
@@ -289,7 +300,7 @@ module tp_top #(
     .apb_prdata    (apb_prdata),
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
-    .clk_ready     (clk_rst_n),
+    .clk_ready     (clk_ready),
     .clk_ack       (clk_ack),
     .clk_rdata     (clk_rdata),
     .clk_error     (clk_error),

@@ -14,12 +14,10 @@ gds   = "build/tp_top/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/tp_top.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/tp_top.sdc"]
-vars = { MODE = "shift" }
 
 # Memories with the project's own simulation models
 [[macro]]

@@ -1,0 +1,25 @@
+# ============================================================================
+# tp_slice.toml  Sign-off configuration of the tag slice partition
+# ============================================================================
+include = "signoff/tp_slice.limits.toml"
+design  = "designs/tp_slice.json"
+patience = 2
+
+[files]
+synth = "build/tp_slice/1_synth.v"
+odb   = "build/tp_slice/final.odb"
+gds   = "build/tp_slice/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/tp_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tp_slice.sdc"]
+
+# Memories with the project's own simulation models
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
