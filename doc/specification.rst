@@ -293,19 +293,22 @@ equal), the tick is raised and the timer restarts from zero. With a constant
 R+264+\ *jE*. The timer reads ``cfg_epoch_cycles`` at every edge, so a new
 value takes effect at once and is not latched by an epoch.
 
-A tick raised while an epoch is pending or running, from the tick that starts
-it up to and including the edge at which its last quota word is accepted at the
-top's quota port, is held and counted as an overrun. Further ticks while one is
-held are counted as overruns and merged with it. A held tick starts its scan
-once the running epoch ends.
+An epoch runs from its tick until edge A+2, where A is the edge at which its
+16th quota word is accepted at the top's quota port. The allocator learns of
+that word through the returned credit, which is registered at the top and again
+at the allocator boundary, so it has all four credits back at A+2. A tick raised
+while an epoch is pending or running, up to and including edge A+1, is held and
+counted as an overrun. Further ticks while one is held are counted as overruns
+and merged with it. A held tick starts its scan at edge A+4. A tick raised at
+A+2 or later is not held, and its scan also starts two edges later.
 
 Epoch steps
 -----------
 
-An epoch's scan starts at edge S = T+2 for a tick raised at edge T, or two edges
-after the running epoch ends for a held tick. At the scan start the engine
-latches every ``cfg_`` value that the epoch uses, so a configuration write
-after that edge affects only the next epoch.
+An epoch's scan starts at edge S = T+2 for a tick raised at edge T, or at edge
+A+4 for a held tick. At the scan start the engine latches every ``cfg_`` value
+that the epoch uses, so a configuration write after that edge affects only the
+next epoch.
 
 1. Scan. The two lanes of slice *s* are scanned together, device by device. The
    global device is *g* = 4\ *s* + *d*. The scan operation for device *g* and
@@ -324,7 +327,9 @@ after that edge affects only the next epoch.
    there.
 4. Curve memory. Word 16\ *g* + *j* of the curve memory holds points 2\ *j* (bits
    31:0) and 2\ *j*\ +1 (bits 63:32) for *j* from 0 to 7, and word 16\ *g* + 8
-   holds point 16 in bits 31:0 with bits 63:32 zero.
+   holds point 16 in bits 31:0 with bits 63:32 zero. Words 16\ *g* + 9 to
+   16\ *g* + 15 hold no points, and the engine keeps its working state for the
+   hull and the allocation of device *g* there.
 5. Hull. The lower convex hull of the points (*k*, P(*g*, *k*)), *k* = 0 to
    16, is taken by a monotone chain from *k* = 0 upwards. A point *b* between
    *a* and a new point *c* is removed while

@@ -10,6 +10,7 @@ LANES            = 8
 POINTS           = 17
 SCAN_CYCLES      = 272
 FIRST_TIMER_EDGE = 264
+CREDIT_RETURN    = 2
 
 
 # ----------------------------------------------------------------------------
@@ -116,8 +117,9 @@ class Epoch:
     """One epoch of the engine, as far as it has run.
 
     tick is the edge of the tick that started it (the first held one for a
-    held tick), start the scan start S and end the edge at which its last quota
-    word was accepted (None while running). reads and writes hold the
+    held tick), start the scan start S and end the edge A at which its last
+    quota word was accepted at the top (None while running). The allocator has
+    its credits back, and the epoch stops running, at A+2. reads and writes hold the
     pre-decay counts of both lanes per device and position. The results from
     hist to quota_words are filled at the scan's last edge, S+271.
     """
@@ -213,11 +215,9 @@ class Allocator:
         epoch = self.running
         if epoch is None:
             raise ValueError("no epoch is running")
-        if edge < epoch.start + SCAN_CYCLES or edge < self.edge:
+        if edge < epoch.start + SCAN_CYCLES or edge + CREDIT_RETURN <= self.edge:
             raise ValueError("acceptance edge %d is too early" % edge)
         epoch.end = edge
-        if edge == self.edge:
-            self._end(edge)
 
     # Timeline
     def advance(self, to_edge):
@@ -251,6 +251,13 @@ class Allocator:
         self.edge = edge
         config = self.schedule.at(edge)
 
+        # Epoch end
+        # The credits are back two edges after the last word was accepted. A
+        # tick at that edge finds the engine free, and one before it is held.
+        epoch = self.running
+        if epoch is not None and epoch.end is not None and epoch.end + CREDIT_RETURN == edge:
+            self._end(edge)
+
         # Epoch timer
         if edge == FIRST_TIMER_EDGE:
             self.timer = 0
@@ -260,10 +267,7 @@ class Allocator:
                 self.timer = 0
                 self._tick(edge)
 
-        # Epoch end and scan start
-        # The tick is taken before the end, so that a tick at the end edge is held.
-        if self.running is not None and self.running.end == edge:
-            self._end(edge)
+        # Scan start
         if self.pending_start == edge:
             self._start(edge, config)
 
@@ -301,7 +305,6 @@ class Allocator:
             self.pending_tick = edge
 
     def _end(self, edge):
-        self.running.end = edge
         self.running = None
         if self.held_tick is not None:
             self.pending_start = edge + 2

@@ -23,3 +23,8 @@ sdc  = ["constraints/tp_slice.sdc"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
+
+# The allocator's memory, needed only where the bench simulates the top
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]

@@ -304,14 +304,26 @@ def test_held_ticks_merge_and_start_after_acceptance():
     assert model.ticks == [564, 864, 1164]
     assert model.overrun_count == 2
     assert model.epochs[0].end == 1164
-    assert (model.epochs[1].tick, model.epochs[1].start) == (864, 1166)
+    assert (model.epochs[1].tick, model.epochs[1].start) == (864, 1168)
 
-    model.advance(1438)
-    model.accept_quotas(1438)
+    model.advance(1440)
+    model.accept_quotas(1440)
     model.advance(1470)
     assert model.overrun_count == 2
     assert (model.epochs[2].tick, model.epochs[2].start) == (1464, 1466)
     assert model.epoch_count == 3
+
+
+def test_tick_at_credit_return_is_not_held():
+    # Ticks at 564 and 864. The credits are back two edges after the last
+    # word is accepted, and a tick at that edge is not held.
+    for accepted, overruns, start in ((860, 0, 866), (862, 0, 866), (863, 1, 867)):
+        model = Partitioner(config=Config(epoch_cycles=300), accept_latency=None)
+        model.advance(850)
+        model.accept_quotas(accepted)
+        model.advance(870)
+        assert model.overrun_count == overruns
+        assert model.epochs[1].start == start
 
 
 def test_acceptance_before_scan_end_is_refused():
