@@ -1,0 +1,85 @@
+# ============================================================================
+# Makefile  Build, test and sign-off targets of the tier partitioner
+# ============================================================================
+
+SHELL     := /bin/bash
+LEVELS    := tp_top tp_slice tp_alloc
+SIGNOFF   ?= signoff
+JOBS      ?= 4
+PYTHON    ?= python3
+
+.PHONY: all ci model-test cases reset-sim reset-sim-netlist bench mutants early flow help
+all: flow
+
+include flow/flow.mk
+include flow/tp_top/tp_top.mk
+
+help:
+	@echo "ci          tests that CI runs on every landing"
+	@echo "model-test  reference model tests"
+	@echo "cases       regenerate tests/cases from the reference model"
+	@echo "bench       sign-off design and bench checks at every level"
+	@echo "mutants     sign-off mutant check at every level"
+	@echo "reset-sim   four-state reset simulation of the top (Icarus)"
+	@echo "early       sign-off's early checks of every level's constraints"
+	@echo "ci-flow     the slice from RTL through global placement, with checks"
+	@echo "flow        every level through detailed placement"
+
+# ----------------------------------------------------------------------------
+# Reference model and test cases
+# ----------------------------------------------------------------------------
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+reset-sim:
+	$(PYTHON) scripts/reset_sim.py
+
+reset-sim-netlist: tp_top-synth tp_slice-synth tp_alloc-synth
+	$(PYTHON) scripts/reset_sim.py --netlist
+
+# ----------------------------------------------------------------------------
+# Function checks of sign-off, one output folder per level and group
+# ----------------------------------------------------------------------------
+bench:
+	$(SIGNOFF) lock
+	@for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench -j $(JOBS) \
+	    --out build/ci/$$level-bench || exit 1; \
+	done
+
+mutants:
+	@for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only mutants -j $(JOBS) \
+	    --out build/ci/$$level-mutants || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Early sign-off: the slice as placed, the others as synthesized
+# ----------------------------------------------------------------------------
+early: ci-flow tp_alloc-synth tp_top-synth
+	$(SIGNOFF) run signoff/tp_slice.toml --early build/tp_slice/6_gpl.odb -j $(JOBS) \
+	  --out build/ci/tp_slice-early
+	$(SIGNOFF) run signoff/tp_alloc.toml --early build/tp_alloc/1_synth.v -j $(JOBS) \
+	  --out build/ci/tp_alloc-early
+	$(SIGNOFF) run signoff/tp_top.toml --early build/tp_top/1_synth.v -j $(JOBS) \
+	  --out build/ci/tp_top-early
+
+flow: tp_top-dpl
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci:
+	@passed=0; failed=0; \
+	for target in model-test reset-sim bench mutants ci-flow early; do \
+	  if $(MAKE) --no-print-directory $$target; then \
+	    passed=$$((passed + 1)); echo "ci: $$target passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$target FAILED"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,34 @@
+# ============================================================================
+# settings.tcl  Tag slice implementation settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set macro_masters         {fakeregfile_128x64}
+set core_utilization      0.52
+set core_aspect           1.0
+set core_margin           1.08
+set macro_halo            2.0
+set macro_channel         10.0
+set pair_gap              12.0
+
+# ----------------------------------------------------------------------------
+# Pins and routing
+# ----------------------------------------------------------------------------
+set pin_layer_west_east   M4
+set pin_layer_north_south M5
+set min_routing_layer     M2
+set max_routing_layer     M5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set strap_pitch           5.4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The placer raises the density to what the free area needs, 0.73 here,
+# because halos and channels take 30% of the core
+set place_density         0.62

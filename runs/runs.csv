@@ -1,0 +1,20 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
+tp_top_synth_1,tp_top,synth,,,,,,1163.7,7952
+tp_top_place_1,tp_top,gpl,-925.8,-272514.9,9.8,,,2045.2,13544
+tp_top_place_2,tp_top,dpl,-254.6,-435.4,10.0,,,2000.5,13597
+tp_top_place_3,tp_top,dpl,0.0,0.0,23.2,,,1954.1,13203
+tp_top_place_4,tp_top,dpl,-24.1,-29.9,20.2,,,1982.3,13376
+tp_slice_synth_1,tp_slice,synth,,,,,,1302.2,8912
+tp_slice_place_1,tp_slice,dpl,0.0,0.0,11.9,,0,1569.0,9536
+tp_slice_place_2,tp_slice,dpl,0.0,0.0,11.9,,0,1881.7,12738
+tp_slice_place_3,tp_slice,dpl,0.0,0.0,11.9,,0,1550.2,9363
+tp_slice_place_4,tp_slice,dpl,0.0,0.0,4.6,1681,0,1537.9,9196
+tp_alloc_place_1,tp_alloc,dpl,-242.9,-12829.1,4.8,,0,4095.3,32123
+tp_alloc_place_2,tp_alloc,dpl,-185.8,-12320.5,4.7,,0,3801.2,29577
+tp_slice_place_5,tp_slice,dpl,0.0,0.0,4.6,1725,0,1537.9,9196
+tp_alloc_place_3,tp_alloc,dpl,-54.2,-10597.2,4.8,,0,4022.1,31509
+tp_alloc_place_4,tp_alloc,dpl,-93.1,-18727.1,4.4,,0,4051.2,31669
+tp_alloc_place_5,tp_alloc,dpl,0.0,0.0,4.7,54579,0,3979.9,30537
+tp_alloc_place_6,tp_alloc,dpl,-73.6,-457.7,4.6,61594,0,4086.4,31279
+tp_alloc_place_7,tp_alloc,dpl,-61.6,-380.4,4.4,49875,0,4043.1,30880
+tp_alloc_synth_1,tp_alloc,synth,,,,,,3521.3,28681
