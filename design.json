@@ -57,7 +57,9 @@
   "model": "model/*.py",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "tp_slice",
+    "tp_alloc"
   ],
   "platform": "asap7",
   "flow": {
