@@ -50,7 +50,8 @@
       "+test=resets",
       "+test=presetn_cancel",
       "+test=register_map",
-      "+test=apb_reset"
+      "+test=apb_reset",
+      "+test=curves"
     ]
   },
   "spec": "doc/specification.rst",

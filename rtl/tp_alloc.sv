@@ -76,10 +76,11 @@ module tp_alloc #(
   // Clear sweep and start of the epoch timer
   // ==========================================================================
 
-  // The first edge out of reset is R+2, and wake_count is i+1 after edge
-  // R+2+i. It stops at 263, reached at edge R+264, and the timer runs only
-  // from then on, so it is zero at R+264 and one at R+265.
-  localparam logic [8:0] WAKE_END = 9'd263;
+  // The boundary reset is released after edge R+2, so the first edge out of
+  // reset is R+3 and wake_count is i+1 after edge R+3+i. It stops at 262,
+  // reached at edge R+264, and the timer runs only from then on, so it is
+  // zero at R+264 and one at R+265.
+  localparam logic [8:0] WAKE_END = 9'd262;
 
   logic [8:0] wake_count;
   logic       counter_clear;

@@ -47,6 +47,8 @@ module tp_tb;
   localparam logic [7:0] OP_CHECK_FIRST = 8'h0C;
   localparam logic [7:0] OP_WAIT_READY  = 8'h0D;
   localparam logic [7:0] OP_END         = 8'h0F;
+  localparam logic [7:0] OP_READ_RANGE  = 8'h10;
+  localparam logic [7:0] OP_FOREIGN     = 8'h11;
 
   // Expectation bytes, else the class itself
   localparam logic [7:0] CODE_IDLE = 8'h80;
@@ -164,13 +166,15 @@ module tp_tb;
   int era_quotas     [MAX_ERAS];
   int era_quota_base [MAX_ERAS];
 
-  // Busy stretches of the record file: era, first rel edge, line, length
+  // Busy stretches of the record file: era, first rel edge, line, length.
+  // A segment with a period plays its lines in a loop of that many edges.
   localparam int MAX_SEGMENTS = (PLAN_WORDS - PLAN_SEGMENT_BASE) / 4;
 
   int     segment_count = 0;
   int     segment_era    [MAX_SEGMENTS];
   longint segment_start  [MAX_SEGMENTS];
   int     segment_line   [MAX_SEGMENTS];
+  int     segment_period [MAX_SEGMENTS];
   longint segment_length [MAX_SEGMENTS];
 
   // ==========================================================================
@@ -311,6 +315,8 @@ module tp_tb;
       if (segment_era[segment] == era && rel >= segment_start[segment]
           && rel < segment_start[segment] + segment_length[segment]) begin
         line          = segment_line[segment] + int'(rel - segment_start[segment]);
+        if (segment_period[segment] > 0)
+          line = segment_line[segment] + int'((rel - segment_start[segment]) % segment_period[segment]);
         entry.records = record_mem[line];
         entry.codes   = class_mem[line];
       end
@@ -596,6 +602,34 @@ module tp_tb;
       fail($sformatf("read of 0x%04h%s: expected %08h (mask %08h), got %08h", address, what, expected, mask, data));
   endtask
 
+  // A transfer to another slave of a shared bus: apb_psel stays low while
+  // apb_penable marks the access phase. It must raise no apb_pready, in the
+  // transfer or in the idle cycles after it.
+  task automatic foreign_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                                input int wait_states);
+    int cycles;
+    @(negedge pclk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = wdata;
+    cycles      = 0;
+    @(posedge pclk);
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    while (cycles < wait_states + 12) begin
+      @(posedge pclk);
+      if (apb_pready)
+        fail($sformatf("apb_pready high %0d pclk cycles into a %s of 0x%04h with apb_psel low", cycles,
+                       write ? "write" : "read", address));
+      @(negedge pclk);
+      cycles++;
+      if (cycles > wait_states)
+        apb_penable = 1'b0;
+    end
+  endtask
+
   // Poll a register until the bridge answers without pslverr
   task automatic wait_ready(input int tries = 60);
     access_t result;
@@ -751,6 +785,15 @@ module tp_tb;
             fail($sformatf("script %0d: read of 0x%04h completed before presetn, not waiting", index, address));
         end
         OP_WAIT_READY: wait_ready();
+        OP_READ_RANGE: begin
+          apb_access(1'b0, address, '0, result);
+          if (!result.done || result.error)
+            fail($sformatf("script %0d: read of 0x%04h ended with pslverr", index, address));
+          else if (result.data < data || result.data > mask)
+            fail($sformatf("script %0d: read of 0x%04h against a busy lane returned %0d, outside %0d to %0d",
+                           index, address, result.data, data, mask));
+        end
+        OP_FOREIGN: foreign_access(1'b1, address, data, int'(mask));
         OP_END: begin
           timed = 1'b0;
           end_era_checks();
@@ -837,6 +880,18 @@ module tp_tb;
         fail($sformatf("write to read-only 0x%04h ended with pslverr", read_only[index]));
       apb_expect(read_only[index], data, 32'hFFFF_FFFF, " (after a write to a read-only register)");
     end
+
+    // Transfers to another slave leave every register as it was, and the
+    // next access of this slave gets its own data
+    for (int index = 0; index < 7; index++) begin
+      foreign_access(1'b1, config_address[index], ~config_reset[index], index % 4);
+      foreign_access(1'b0, config_address[index], '0, 8);
+      apb_expect(config_address[index], config_reset[index], 32'hFFFF_FFFF, " (after a transfer to another slave)");
+    end
+    foreign_access(1'b0, COUNTER + 16'h0A4C, '0, 2);
+    foreign_access(1'b1, COUNTER + 16'h0A4C, 32'h1234_5678, 1);
+    apb_expect(INFO, {INFO_ID, 11'd0, 5'(ways)}, 32'hFFFF_FFFF, " (after a counter transfer to another slave)");
+    apb_expect(COUNTER + 16'h0A4C, 0, 32'hFFFF_FFFF, " (after a counter transfer to another slave)");
 
     // Unmapped addresses answer pslverr and read zero
     for (int index = 0; index < 14; index++) begin
@@ -1105,7 +1160,8 @@ module tp_tb;
     for (int segment = 0; segment < segment_count; segment++) begin
       segment_era[segment]    = int'(plan[PLAN_SEGMENT_BASE + 4 * segment]);
       segment_start[segment]  = longint'(plan[PLAN_SEGMENT_BASE + 4 * segment + 1]);
-      segment_line[segment]   = int'(plan[PLAN_SEGMENT_BASE + 4 * segment + 2]);
+      segment_line[segment]   = int'(plan[PLAN_SEGMENT_BASE + 4 * segment + 2][15:0]);
+      segment_period[segment] = int'(plan[PLAN_SEGMENT_BASE + 4 * segment + 2][31:16]);
       segment_length[segment] = longint'(plan[PLAN_SEGMENT_BASE + 4 * segment + 3]);
     end
     quota_base = 0;

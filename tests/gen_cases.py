@@ -8,12 +8,14 @@ import pathlib
 import random
 import re
 import sys
+from dataclasses import replace
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
 from model import (  # noqa: E402
-    Config, FIRST_RECORD_EDGE, Partitioner, hash_page, pack_port, pack_record,
+    Config, FIRST_LOOKUP, FIRST_RECORD_EDGE, Partitioner, allocate, curve_points, hash_page, miss_curve,
+    pack_port, pack_record, quota_words,
 )
 
 CASES  = ROOT / "tests" / "cases"
@@ -76,6 +78,8 @@ OP_READ_PRESET = 0x0B
 OP_CHECK_FIRST = 0x0C
 OP_WAIT_READY  = 0x0D
 OP_END         = 0x0F
+OP_READ_RANGE  = 0x10
+OP_FOREIGN     = 0x11
 
 RESET_OPS = (OP_RESET, OP_RESET_BOTH)
 
@@ -99,6 +103,7 @@ PLAN_SEGMENT_BASE = 16
 PLAN_WORDS        = 128
 MAX_ERAS          = 4
 MAX_SEGMENTS      = (PLAN_WORDS - PLAN_SEGMENT_BASE) // 4
+RECORD_LINES      = 16384
 
 # Idle gaps longer than this start a new segment of the record file
 SEGMENT_GAP = 32
@@ -120,6 +125,10 @@ COUNTER_WAIT = 40
 
 # Credit loop and FIFO after quota_ready rises again
 STALL_EDGES = 64
+
+# A transfer to another slave with up to 8 wait states, and the idle cycles
+# after it in which the bench watches apb_pready
+FOREIGN_EDGES = 240
 
 # The ready flag is back after rst_n well before this edge
 FLAG_EDGES = 90
@@ -235,6 +244,7 @@ class Op:
 class Era:
     def __init__(self):
         self.lines = {}
+        self.repeats = []
         self.end = None
 
 
@@ -261,6 +271,12 @@ class Case:
     def records(self, edge, words):
         if any(words):
             self.era.lines[edge] = list(words)
+
+    def repeat(self, edge, lines, length):
+        """The port words of lines, one entry an edge, again and again for length edges."""
+        for offset in range(length):
+            self.records(edge + offset, lines[offset % len(lines)])
+        self.era.repeats.append((edge, len(lines), length))
 
     def ready_at(self, edge, value):
         self.ready.append((len(self.eras) - 1, edge, value))
@@ -339,7 +355,11 @@ class Simulation:
 
         probes = [op for op in ops if op.code == OP_READ]
         values = {op.index: set() for op in probes}
+        ranges = {op.edge: op for op in ops if op.code == OP_READ_RANGE}
+        range_ends = {op.deadline: op for op in ops if op.code == OP_READ_RANGE}
+        bounds = {}
         taint = set()
+        taint_edge = None
         accepted = set()
         end = era.end
         if end is None:
@@ -355,6 +375,12 @@ class Simulation:
                 if accept is not None:
                     partitioner.accept_quotas(accept)
             classes[edge] = partitioner.step(edge, era.lines.get(edge))
+
+            # A read against a busy lane returns a count between those at
+            # the ends of its window
+            for op in (ranges.get(edge), range_ends.get(edge)):
+                if op is not None:
+                    bounds.setdefault(op.index, []).append(partitioner.read_register(op.address))
 
             # Reads whose window holds this edge, sampled at its ends and every
             # PROBE_STEP edges between, as every register moves one way
@@ -372,15 +398,18 @@ class Simulation:
         lane_edges = [sorted(event.edge for event in events if event.lane == lane) for lane in range(8)]
         for op in ops:
             lane = counter_lane(op.address)
-            if lane is None or op.code not in (OP_READ, OP_READ_ANY, OP_SUM, OP_READ_PRESET):
+            if lane is None or op.code not in (OP_READ, OP_READ_ANY, OP_SUM, OP_READ_PRESET, OP_READ_RANGE):
                 continue
             edges = lane_edges[lane]
             first = bisect.bisect_left(edges, op.edge)
             met = first < len(edges) and edges[first] <= op.deadline + 4
             if op.code == OP_READ and (met or lane in taint):
                 raise SystemExit("gen_cases: %s op %d reads a counter beside traffic" % (case.name, op.index))
+            if op.code == OP_READ_RANGE:
+                self.check_busy(partitioner, op, lane, edges, first)
             if met:
                 taint.add(lane)
+                taint_edge = op.edge if taint_edge is None else min(taint_edge, op.edge)
 
         for op in probes:
             found = values[op.index]
@@ -388,6 +417,18 @@ class Simulation:
                 raise SystemExit("gen_cases: %s op %d (0x%04x) reads %s in its window"
                                  % (case.name, op.index, op.address, sorted(found, key=str)))
             self.reads[op.index] = found.pop()
+
+            # Each read against a busy lane before it loses one more event
+            if LOST_EVENT_COUNT <= op.address < LOST_EVENT_COUNT + 32:
+                lane = (op.address - LOST_EVENT_COUNT) >> 2
+                self.reads[op.index] += sum(1 for other in ops if other.code == OP_READ_RANGE
+                                            and counter_lane(other.address) == lane and other.deadline < op.edge)
+        for op in ops:
+            if op.code == OP_READ_RANGE:
+                low, high = bounds[op.index]
+                if high <= low:
+                    raise SystemExit("gen_cases: %s op %d reads a word that does not move" % (case.name, op.index))
+                self.reads[op.index] = (low, high)
         for op in ops:
             if op.code == OP_CHECK_SUM:
                 self.sums[op.index] = sum(1 for event in events if event.lane == op.data and event.edge <= op.edge)
@@ -396,11 +437,22 @@ class Simulation:
         words = []
         for epoch in partitioner.epochs:
             if epoch.end is not None and epoch.end <= end:
-                if taint:
+                if taint_edge is not None and epoch.start + 272 > taint_edge:
                     raise SystemExit("gen_cases: %s quotas follow counter reads in traffic" % case.name)
                 words.extend(epoch.quota_words)
         self.quotas.append(words)
         self.classes.append(classes)
+
+    def check_busy(self, partitioner, op, lane, edges, first):
+        """A read that must wait 32 cycles and then take one event's place."""
+        window = range(op.edge, op.deadline + 5)
+        if edges[first:first + len(window)] != list(window):
+            raise SystemExit("gen_cases: %s op %d reads lane %d, which is idle at some edge of its window"
+                             % (self.case.name, op.index, lane))
+        for epoch in partitioner.epochs:
+            scan_first, scan_last = epoch.scan_window(lane)
+            if scan_first <= op.deadline + 4 and scan_last >= op.edge:
+                raise SystemExit("gen_cases: %s op %d meets a scan" % (self.case.name, op.index))
 
     def signature(self):
         return self.classes, self.quotas, self.reads, self.sums
@@ -427,7 +479,24 @@ def emit(case):
     for era_index, era in enumerate(case.eras):
         plan[PLAN_ERA_QUOTAS + era_index] = len(early.quotas[era_index])
         classes = early.classes[era_index]
-        edges = sorted(era.lines)
+
+        def line_of(edge):
+            words = era.lines.get(edge, [0, 0, 0, 0])
+            return "%0112x" % sum(word << (112 * port) for port, word in enumerate(words))
+
+        def codes_of(edge):
+            codes = classes.get(edge, [None] * 8) if edge <= era.end else [CODE_SKIP] * 8
+            return "".join("%02x" % class_byte(code) for code in reversed(codes))
+
+        # A repeated block after its first period is one segment that the
+        # bench plays in a loop, so its classes must repeat as well
+        tails = []
+        for first, period, length in era.repeats:
+            if length - period <= 2 * SEGMENT_GAP or first + length - 1 > era.end:
+                raise SystemExit("gen_cases: %s repeats too short a block or past the era" % case.name)
+            tails.append((first + period, period, length - period))
+        in_tail = lambda edge: any(start <= edge < start + length for start, _, length in tails)
+        edges = sorted(edge for edge in era.lines if not in_tail(edge))
         runs = []
         for edge in edges:
             if runs and edge - runs[-1][1] <= SEGMENT_GAP:
@@ -437,12 +506,21 @@ def emit(case):
         for first, last in runs:
             segments.append((era_index, first, len(record_lines), last - first + 1))
             for edge in range(first, last + 1):
-                words = era.lines.get(edge, [0, 0, 0, 0])
-                record_lines.append("%0112x" % sum(word << (112 * port) for port, word in enumerate(words)))
-                codes = classes.get(edge, [None] * 8) if edge <= era.end else [CODE_SKIP] * 8
-                class_lines.append("".join("%02x" % class_byte(code) for code in reversed(codes)))
+                record_lines.append(line_of(edge))
+                class_lines.append(codes_of(edge))
+        for start, period, length in tails:
+            template = [(line_of(start + offset), codes_of(start + offset)) for offset in range(period)]
+            for offset in range(length):
+                if (line_of(start + offset), codes_of(start + offset)) != template[offset % period]:
+                    raise SystemExit("gen_cases: %s block at edge %d does not repeat at edge %d"
+                                     % (case.name, start, start + offset))
+            segments.append((era_index, start, len(record_lines) | (period << 16), length))
+            record_lines.extend(line for line, _ in template)
+            class_lines.extend(codes for _, codes in template)
     if len(segments) > MAX_SEGMENTS:
         raise SystemExit("gen_cases: %s has %d record segments" % (case.name, len(segments)))
+    if len(record_lines) > RECORD_LINES:
+        raise SystemExit("gen_cases: %s has %d record lines" % (case.name, len(record_lines)))
     for index, segment in enumerate(segments):
         plan[PLAN_SEGMENT_BASE + 4 * index:PLAN_SEGMENT_BASE + 4 * index + 4] = segment
 
@@ -451,6 +529,8 @@ def emit(case):
         data = op.data
         if op.code == OP_READ:
             data = early.reads[op.index]
+        if op.code == OP_READ_RANGE:
+            data, op.mask = early.reads[op.index]
         if op.code == OP_CHECK_SUM:
             op.mask = early.sums[op.index]
         script_lines.append("%02x%06x%08x%08x%08x%08x" % (op.code, op.edge, op.address, data & MASK32,
@@ -707,6 +787,8 @@ def quota_stall(ways):
     case.quota_mode = 1
 
     end = tick[9] + 272 + engine_edges(total_ways, ways) + 400
+    for lane in range(8):
+        case.read(end - 1200, LOST_EVENT_COUNT + 4 * lane)
     case.read(end - 300, EPOCH_COUNT)
     case.read(end - 300, OVERRUN_COUNT)
     case.read(end - 300, STATUS, mask=1)
@@ -750,6 +832,8 @@ def epoch_config(ways):
     after = tick4 + 272 + engine_edges(100, ways) + 200
     case.read(after, EPOCH_COUNT)
     case.read(after, OVERRUN_COUNT)
+    for lane in range(8):
+        case.read(after, LOST_EVENT_COUNT + 4 * lane)
 
     # Counts left behind for the reset to clear
     for edge in range(after + 300, after + 600):
@@ -847,6 +931,8 @@ def decay_case(ways):
     for number in range(1, epochs + 1):
         for address in words:
             case.read(264 + number * epoch + 500, address)
+    for lane in range(8):
+        case.read(264 + epochs * epoch + 1500, LOST_EVENT_COUNT + 4 * lane)
     case.op(OP_END, 264 + (epochs + 1) * epoch - 200)
     case.watchdog_us = 150
 
@@ -967,6 +1053,354 @@ def presetn_cancel(ways):
     return case
 
 
+# ============================================================================
+# Shaped curves
+# ============================================================================
+
+def set_pages(rng, h, count):
+    """Pages of distinct tags that all hash to h."""
+    pages, tags = [], set()
+    while len(pages) < count:
+        page = find_page(rng, lambda hh, tag, u: hh == h)
+        if hash_page(page)[1] not in tags:
+            tags.add(hash_page(page)[1])
+            pages.append(page)
+    return pages
+
+
+class CycleStream:
+    """Accesses of one device to one set, cycling over pages of that set.
+
+    With n pages, n at most WAYS, every access after the first n hits at
+    stack position n-1. More pages than ways miss at every access.
+    """
+
+    def __init__(self, rng, device, h, pages, accesses, write_share):
+        self.rng = rng
+        self.device = device
+        self.lines = [(page << 6) | rng.randrange(64) for page in set_pages(rng, h, pages)]
+        self.left = accesses
+        self.count = 0
+        self.write_share = write_share
+
+    def next(self, write=None):
+        line = self.lines[self.count % len(self.lines)]
+        self.count += 1
+        self.left -= 1
+        if write is None:
+            write = 1 if self.rng.random() < self.write_share else 0
+        return pack_record(1, write, self.device, line)
+
+
+class SetPool:
+    """Sets of each device and bank that no stream uses yet."""
+
+    def __init__(self, rng):
+        self.free = {}
+        for device in range(16):
+            for bank in (0, 1):
+                rows = [h for h in range(64) if h & 1 == bank]
+                rng.shuffle(rows)
+                self.free[device, bank] = rows
+
+    def take(self, device, bank):
+        return self.free[device, bank].pop()
+
+
+def profile_streams(rng, pool, device, profile, ways):
+    """Two streams, one a bank, for each (position, hits, write share) of a profile.
+
+    Position 16 stands for misses, from a set cycled over more pages than ways.
+    """
+    streams = ([], [])
+    for position, hits, write_share in profile:
+        if position != 16 and position >= ways:
+            raise SystemExit("gen_cases: curves profile position %d needs more ways" % position)
+        for bank in (0, 1):
+            part = (hits + 1 - bank) // 2
+            pages = ways + 4 if position == 16 else position + 1
+            accesses = part if position == 16 else part + pages
+            streams[bank].append(CycleStream(rng, device, pool.take(device, bank), pages, accesses, write_share))
+    return streams
+
+
+def spread(case, rng, lanes, first, last):
+    """Spread the streams of every lane over edges first to last-1.
+
+    lanes[2p+l] lists the streams of lane l of port p. A lane issues at each
+    edge with the chance that finishes its streams by the last edge.
+    """
+    for edge in range(first, last):
+        records = [0] * 8
+        for lane, streams in enumerate(lanes):
+            left = sum(stream.left for stream in streams)
+            if left == 0 or rng.random() * (last - edge) >= left:
+                continue
+            pick = rng.randrange(left)
+            for stream in streams:
+                if pick < stream.left:
+                    records[lane] = stream.next()
+                    break
+                pick -= stream.left
+        if any(records):
+            case.records(edge, [pack_port(records[2 * port], records[2 * port + 1]) for port in range(4)])
+    if any(stream.left for streams in lanes for stream in streams):
+        raise SystemExit("gen_cases: %s streams do not fit their edges" % case.name)
+
+
+# Per-device profiles of the shaped epochs: (stack position, hits, write share)
+CURVE_PROFILES = [
+    [(9, 1400, 0.1)],
+    [(0, 1000, 0.3), (1, 200, 0.3), (2, 20, 0.3), (3, 780, 0.3)],
+    [(0, 300, 0.5), (2, 900, 0.5), (5, 300, 0.5)],
+    [(0, 600, 0.5), (6, 500, 0.2)],
+    [(4, 1200, 0.2)],
+    [(2, 500, 0.6), (11, 900, 0.6)],
+    [(1, 400, 0.1), (3, 350, 0.1), (7, 300, 0.1)],
+    [(0, 700, 0.5), (16, 900, 0.3)],
+    [(6, 700, 0.7), (7, 700, 0.2)],
+    [(1, 900, 0.4), (5, 900, 0.4)],
+    [(3, 400, 0.3), (9, 400, 0.3), (11, 400, 0.3)],
+    [(0, 800, 0.5), (4, 300, 0.9)],
+    [(0, 1500, 0.2), (1, 1200, 0.2), (2, 900, 0.2), (3, 600, 0.2)],
+    [(8, 1000, 0.5)],
+    [(2, 200, 0.8), (10, 900, 0.1)],
+    [(0, 500, 0.5), (5, 700, 0.3), (9, 300, 0.6)],
+]
+
+
+def monotone_hull(points, fault=None):
+    """Lower hull as the specification builds it, or with one fault of the chain."""
+    hull = []
+    for x, y in enumerate(points):
+        pops = 0
+        while len(hull) >= 2 and fault != "no pop":
+            (ax, ay), (bx, by) = hull[-2], hull[-1]
+            cross = (bx - ax) * (y - ay) - (by - ay) * (x - ax)
+            if cross > 0 or (fault == "one pop" and pops):
+                break
+            hull.pop()
+            pops += 1
+        hull.append((x, y))
+    return hull
+
+
+def faulty_ways(epoch, ways, fault):
+    """Ways per device of an epoch, recomputed from its counts with one fault."""
+    config = epoch.config
+    hulls = []
+    for device in range(16):
+        reads, writes = epoch.reads[device], epoch.writes[device]
+        hist = []
+        for position in range(17):
+            read_cost = config.read_weight * reads[position]
+            write_cost = config.write_weight * writes[position]
+            if fault == "write cost bit 12 inverted":
+                write_cost ^= 1 << 12
+            if fault == "write cost bit 22 set":
+                write_cost |= 1 << 22
+            value = read_cost + write_cost
+            if fault == "histogram bit 12 clear":
+                value &= ~(1 << 12)
+            hist.append(value)
+        points = curve_points(miss_curve(hist), ways)
+        if fault == "curve word bit 15 clear":
+            points = [point & ~(1 << 15) if k % 2 == 0 else point for k, point in enumerate(points)]
+        hull = monotone_hull(points, fault if fault in ("no pop", "one pop") else None)
+        if isinstance(fault, tuple) and fault[0] == device and fault[1] not in [x for x, _ in hull]:
+            hull = sorted(hull + [(fault[1], points[fault[1]])])
+        hulls.append(hull)
+    return allocate(hulls, config.total_ways, ways)
+
+
+def curves(ways):
+    """Large weights and counts, curves that are not convex, losses to scans and to reads."""
+    case = Case("curves", 1010, ways)
+    rng = case.rng
+    totals = (8, 12, 16, 20, 24, 28, 32, 40, 48, 56, 64, 72, 80, 88)
+    epoch = 272 + engine_edges(totals[-1], ways) + 600
+    tick = [264 + number * epoch for number in range(3)]
+    scan = [edge + 2 for edge in tick]
+    pool = SetPool(rng)
+
+    # Shaped traffic of the first epoch, in every device's own sets
+    lanes = [[] for _ in range(8)]
+    for device, profile in enumerate(CURVE_PROFILES):
+        streams = profile_streams(rng, pool, device, profile, ways)
+        for bank in (0, 1):
+            lanes[2 * (device >> 2) + bank].extend(streams[bank])
+    spread(case, rng, lanes, FIRST_LOOKUP, tick[1] - 150)
+
+    # The position 0 streams of local device 3 carry the traffic of the scans
+    recent = []
+    for lane in range(8):
+        device = 4 * (lane >> 1) + 3
+        recent.append(next(stream for stream in lanes[lane] if stream.device == device and len(stream.lines) == 1))
+
+    # Events lost to a scan, a different number on each lane, and right
+    # behind the scan of their word an event on both lanes of each slice
+    def scan_traffic(start, losses):
+        for port in range(4):
+            window = start + 68 * port
+            chosen = [sorted(rng.sample(range(window - 9, window + 59), losses[2 * port + lane])) for lane in (0, 1)]
+            for edge in range(window - 9, window + 60):
+                lane_records = [0, 0]
+                for lane in (0, 1):
+                    if edge in chosen[lane]:
+                        lane_records[lane] = recent[2 * port + lane].next()
+                    elif edge == window + 59:
+                        lane_records[lane] = recent[2 * port + lane].next(write=1 - lane)
+                words = [0, 0, 0, 0]
+                words[port] = pack_port(*lane_records)
+                if any(words):
+                    case.records(edge, words)
+
+    scan_traffic(scan[1], [11, 20, 33, 8, 47, 26, 37, 52])
+
+    # Heavy traffic of the third epoch: two writes a cycle to one word of
+    # device 6, whose write cost then holds bit 22, and reads of device 9
+    # whose cost comes within 2^22 of it
+    heavy_first = scan[2] + 300
+    heavy_length = 141000
+    heavy_writes = 2 * heavy_length - 2
+    heavy_reads = (15 * heavy_writes - (1 << 21)) // 255 + 1
+    writer = [CycleStream(rng, 6, pool.take(6, bank), 1, 1, 1.0).next() for bank in (0, 1)]
+    reader = CycleStream(rng, 9, pool.take(9, 0), 1, 1, 0.0).next()
+    both = [0, pack_port(*writer), pack_port(reader, 0), 0]
+    alone = [0, both[1], 0, 0]
+    case.repeat(heavy_first, [both], heavy_reads)
+    case.repeat(heavy_first + heavy_reads, [alone], heavy_length - heavy_reads)
+    tick.append(heavy_first + heavy_length + 200)
+    scan.append(tick[3] + 2)
+    scan_traffic(scan[3], [5, 0, 17, 3, 9, 12, 0, 21])
+
+    # Counts of the first two epochs, for totals of ways at which every fault
+    # below shows in the quotas of one of them: a hull without pops or with
+    # one pop for each point, a popped vertex left in the hull (vertex 9 of
+    # device 0, vertex 2 of device 1), and bits of the weighted costs and of
+    # the curve words
+    config = Config(epoch_cycles=epoch, read_weight=255, write_weight=15, decay_shift=3)
+    probe = Partitioner(ways, config)
+    probe.configure(scan[1] + 1, read_weight=170, write_weight=255, decay_shift=0)
+    for edge in range(0, scan[2] + 272):
+        probe.step(edge, case.era.lines.get(edge))
+        if edge == scan[1] - 1:
+            shaped_counts = {address: probe.read_register(address) for address in range(0x2000, 0x4000, 4)}
+    shaped = probe.epochs[:2]
+    faults = ["no pop", "one pop", (0, 9), (1, 2), "histogram bit 12 clear", "curve word bit 15 clear",
+              "write cost bit 12 inverted"]
+    chosen = []
+    for counts in shaped:
+        best = None
+        for total in totals:
+            counts.config = replace(counts.config, total_ways=total)
+            truth = faulty_ways(counts, ways, None)
+            shown = {fault for fault in faults if faulty_ways(counts, ways, fault) != truth
+                     and (fault != "write cost bit 12 inverted" or counts.config.write_weight < 16)}
+            if best is None or len(shown) > len(best[1]):
+                best = (total, shown)
+        chosen.append(best[0])
+        faults = [fault for fault in faults if fault not in best[1]]
+    if faults:
+        raise SystemExit("gen_cases: curves hides %s" % faults)
+
+    # First epoch: reads weigh 255 and writes 15, so the write cost is one product
+    case.write(FLAG_EDGES, CFG_EPOCH_CYCLES, epoch)
+    case.write(FLAG_EDGES, CFG_READ_WEIGHT, 255)
+    case.write(FLAG_EDGES, CFG_WRITE_WEIGHT, 15)
+    case.write(FLAG_EDGES, CFG_DECAY_SHIFT, 3)
+    case.write(FLAG_EDGES, CFG_TOTAL_WAYS, chosen[0])
+
+    # A transfer to another slave must not write the register
+    case.op(OP_FOREIGN, 1500, CFG_TOTAL_WAYS, chosen[0] + 100, 3, duration=FOREIGN_EDGES)
+    case.op(OP_FOREIGN, 1500, CFG_READ_WEIGHT, 1, 0, duration=FOREIGN_EDGES)
+    case.read(1500, CFG_TOTAL_WAYS)
+    case.read(1500, CFG_READ_WEIGHT)
+
+    # Second epoch from the decayed counts, with large weights on both sides
+    case.write(scan[1] + 20, CFG_READ_WEIGHT, 170)
+    case.write(scan[1] + 20, CFG_WRITE_WEIGHT, 255)
+    case.write(scan[1] + 20, CFG_DECAY_SHIFT, 0)
+    case.write(scan[1] + 20, CFG_TOTAL_WAYS, chosen[1])
+
+    # Decayed large counts and the words counted behind the scan
+    after = scan[1] + 300
+    for lane in range(8):
+        case.read(after, LOST_EVENT_COUNT + 4 * lane)
+    for lane in range(8):
+        for half in (0, 1):
+            case.read(after, counter_address(lane, 3, 0, half))
+    sizes = []
+    for lane in range(8):
+        for device in range(4):
+            for position in list(range(ways)) + [16]:
+                for half in (0, 1):
+                    address = counter_address(lane, device, position, half)
+                    sizes.append((shaped_counts[address], address))
+    for _, address in sorted(sizes, reverse=True)[:12]:
+        case.read(after, address)
+
+    # Third epoch: one way, which goes to the writer unless the write cost is wrong
+    case.write(scan[2] + 20, CFG_EPOCH_CYCLES, tick[3] - tick[2])
+    case.write(scan[2] + 20, CFG_READ_WEIGHT, 255)
+    case.write(scan[2] + 20, CFG_WRITE_WEIGHT, 15)
+    case.write(scan[2] + 20, CFG_DECAY_SHIFT, 3)
+    case.write(scan[2] + 20, CFG_TOTAL_WAYS, 1)
+    case.write(scan[3] + 20, CFG_EPOCH_CYCLES, MASK32)
+    after = scan[3] + 300
+    for lane in range(8):
+        case.read(after, LOST_EVENT_COUNT + 4 * lane)
+    for lane, device in ((2, 2), (3, 2), (4, 1)):
+        for position in (0, 16):
+            for half in (0, 1):
+                case.read(after, counter_address(lane, device, position, half))
+
+    # Counter reads against lanes 0 and 6 with an event at every edge, after
+    # an rst_n pulse so that counted plus lost starts from zero
+    case.op(OP_RESET, max(case.busy, scan[3] + 272 + engine_edges(1, ways) + STALL_EDGES) + 100)
+    case.write(FLAG_EDGES, CFG_EPOCH_CYCLES, MASK32)
+    busy_first = 300
+    busy_length = 1400
+    hot = [CycleStream(rng, 0, pool.take(0, 0), 1, busy_length, 0.0),
+           CycleStream(rng, 12, pool.take(12, 0), 3, busy_length, 1.0)]
+    for edge in range(busy_first, busy_first + busy_length):
+        case.records(edge, [pack_port(hot[0].next(), 0), 0, 0, pack_port(hot[1].next(), 0)])
+    wait = ACCESS_EDGES + COUNTER_WAIT
+    for number, (lane, device, position, half) in enumerate(((0, 0, 0, 0), (6, 0, 2, 1)) * 3):
+        case.op(OP_READ_RANGE, busy_first + 100 + number * wait, counter_address(lane, device, position, half),
+                duration=wait)
+    if case.busy + 40 > busy_first + busy_length:
+        raise SystemExit("gen_cases: curves reads outlast the busy traffic")
+
+    # Counted plus lost against sent on the two lanes
+    after = busy_first + busy_length + 100
+    for lane in (0, 6):
+        case.read(after, LOST_EVENT_COUNT + 4 * lane)
+    for lane in (0, 6):
+        for device in range(4):
+            for position in list(range(ways)) + [16]:
+                for half in (0, 1):
+                    case.op(OP_SUM, after, counter_address(lane, device, position, half), lane)
+        case.op(OP_SUM, after, LOST_EVENT_COUNT + 4 * lane, lane)
+        case.op(OP_CHECK_SUM, after, 0, lane)
+    case.op(OP_END, case.busy + 50)
+    case.watchdog_us = 400
+
+    def faults_show(simulation):
+        epochs = simulation.partitioners[0].epochs
+        if len(epochs) != 3 or any(epoch.end is None for epoch in epochs):
+            raise SystemExit("gen_cases: curves expects three finished epochs")
+        for epoch in epochs:
+            if quota_words(faulty_ways(epoch, ways, None), epoch.config.pages_per_way) != epoch.quota_words:
+                raise SystemExit("gen_cases: curves recomputes other quotas than the model")
+        if faulty_ways(epochs[2], ways, "write cost bit 22 set") == epochs[2].ways:
+            raise SystemExit("gen_cases: curves third epoch hides the write cost's bit 22")
+        if not 1 << 22 <= 15 * epochs[2].writes[6][0] < 1 << 23:
+            raise SystemExit("gen_cases: curves heavy writes miss bit 22")
+    case.checks.append(faults_show)
+    return case
+
+
 def directed(name, ways):
     """Runs whose checks live in the bench: only the plan is needed."""
     case = Case(name, 0, ways)
@@ -979,7 +1413,7 @@ def directed(name, ways):
 
 RUNS = [
     workload, forwarding, conflicts, quota_stall, epoch_config, counter_reads, decay_case,
-    resets, presetn_cancel,
+    resets, presetn_cancel, curves,
     lambda ways: directed("register_map", ways),
     lambda ways: directed("apb_reset", ways),
 ]
