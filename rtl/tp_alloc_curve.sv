@@ -72,16 +72,16 @@ module tp_alloc_curve #(
   // --------------------------------------------------------------------------
 
   // The decay c - ceil(c / 2^s) is split over the two cycles between the
-  // port edge and the write. The quotient q, the flag r of any bit shifted
-  // out and c+1 are registered with the count c, and each result is one
+  // port edge and the write. The quotient q and the flag r of any bit
+  // shifted out are registered with the count c, and the result is one
   // two-input adder, c + ~q + 1 - r, with the carry entered through an
-  // extra low bit. The count plus one, c+1 + ~q + 1 - r, serves an event
-  // that follows the scan of its word and stays below 2^32 because the
-  // decay takes at least one from a nonzero count.
+  // extra low bit. The count plus one serves an event that follows the scan
+  // of its word. It adds two more to the same sum instead of using an
+  // incrementer behind the macro, and stays below 2^32 because the decay
+  // takes at least one from a nonzero count.
   logic [31:0]      fraction_mask;
   logic [3:0][31:0] decay_input;
   logic [3:0][31:0] held;
-  logic [3:0][32:0] held_plus;
   logic [3:0][31:0] quotient;
   logic [3:0]       fraction;
   logic [3:0][31:0] decay_output;
@@ -92,21 +92,20 @@ module tp_alloc_curve #(
 
   // Halves in order: even lane reads and writes, odd lane reads and writes
   for (genvar half = 0; half < 4; half++) begin : g_decay
-    // The carry bit below each sum and the top of the 33-bit sum are unused
+    // The carry bit below each sum is unused
     /* verilator lint_off UNUSEDSIGNAL */
     logic [32:0] sum;
-    logic [33:0] sum_plus;
+    logic [32:0] sum_plus;
     /* verilator lint_on UNUSEDSIGNAL */
 
     always_ff @(posedge stage_clock[0]) begin
-      held[half]      <= decay_input[half];
-      held_plus[half] <= {1'b0, decay_input[half]} + 33'd1;
-      quotient[half]  <= decay_input[half] >> decay_shift;
-      fraction[half]  <= |(decay_input[half] & fraction_mask);
+      held[half]     <= decay_input[half];
+      quotient[half] <= decay_input[half] >> decay_shift;
+      fraction[half] <= |(decay_input[half] & fraction_mask);
     end
 
     assign sum                = {held[half], 1'b1} + {~quotient[half], !fraction[half]};
-    assign sum_plus           = {held_plus[half], 1'b1} + {1'b1, ~quotient[half], !fraction[half]};
+    assign sum_plus           = {held[half], 1'b1} + {~quotient[half], !fraction[half]} + 33'd2;
     assign decay_output[half] = sum[32:1];
     assign decay_plus[half]   = sum_plus[32:1];
   end
@@ -120,12 +119,18 @@ module tp_alloc_curve #(
   // Sum of the two lanes
   // --------------------------------------------------------------------------
 
+  // Copy the weights beside the products. The latched weights sit by their
+  // pins, and each bit drives a whole product.
   logic [32:0] read_sum;
   logic [32:0] write_sum;
+  logic [7:0]  read_scale;
+  logic [7:0]  write_scale;
 
   always_ff @(posedge stage_clock[1]) begin
-    read_sum  <= {1'b0, held[0]} + {1'b0, held[2]};
-    write_sum <= {1'b0, held[1]} + {1'b0, held[3]};
+    read_sum    <= {1'b0, held[0]} + {1'b0, held[2]};
+    write_sum   <= {1'b0, held[1]} + {1'b0, held[3]};
+    read_scale  <= read_weight;
+    write_scale <= write_weight;
   end
 
   // --------------------------------------------------------------------------
@@ -138,10 +143,10 @@ module tp_alloc_curve #(
   logic [36:0] write_high;
 
   always_ff @(posedge stage_clock[2]) begin
-    read_low   <= read_sum * read_weight[3:0];
-    read_high  <= read_sum * read_weight[7:4];
-    write_low  <= write_sum * write_weight[3:0];
-    write_high <= write_sum * write_weight[7:4];
+    read_low   <= read_sum * read_scale[3:0];
+    read_high  <= read_sum * read_scale[7:4];
+    write_low  <= write_sum * write_scale[3:0];
+    write_high <= write_sum * write_scale[7:4];
   end
 
   logic [40:0] read_cost;

@@ -36,10 +36,13 @@ module tp_alloc_engine #(
     STATE_HULL_STEP,
     STATE_HULL_MULTIPLY,
     STATE_HULL_COMPARE,
+    STATE_HULL_POP,
     STATE_HULL_DONE,
     STATE_SEGMENT_START,
     STATE_SEGMENT_END,
     STATE_SEGMENT_LOAD,
+    STATE_SEGMENT_NEXT,
+    STATE_SEGMENT_DROP,
     STATE_SEGMENT_STORE,
     STATE_SEARCH,
     STATE_GRANT,
@@ -59,7 +62,8 @@ module tp_alloc_engine #(
   // --------------------------------------------------------------------------
 
   // A word requested in one cycle is on the macro output two cycles later,
-  // after the port register and the macro.
+  // after the port register and the macro. The output arrives late in the
+  // cycle, so it is only loaded into registers and never used in arithmetic.
   logic [4:0]  read_point;
   logic        half_issued;
   logic        half_returned;
@@ -84,12 +88,7 @@ module tp_alloc_engine #(
   logic [31:0] value_b;
   logic [31:0] value_c;
   logic        has_a;
-  logic        c_arriving;
-  logic [31:0] current_c;
   logic [4:0]  below_a;
-
-  // After a push the next point is still on the macro output
-  assign current_c = c_arriving ? memory_word_half : value_c;
 
   // Highest vertex below a
   always_comb begin
@@ -119,7 +118,7 @@ module tp_alloc_engine #(
 
   always_ff @(posedge terms_clock) begin
     drop_ab <= value_a - value_b;
-    drop_ac <= value_a - current_c;
+    drop_ac <= value_a - value_c;
     span_ab <= point_b - point_a;
     span_ac <= point_c - point_a;
   end
@@ -132,6 +131,8 @@ module tp_alloc_engine #(
   logic [4:0]  segment_next;
   logic [4:0]  segment_ways;
   logic [31:0] segment_value;
+  logic [31:0] segment_end_value;
+  logic [31:0] segment_drop;
   logic [4:0]  above_start;
   logic        return_to_hull;
 
@@ -336,12 +337,12 @@ module tp_alloc_engine #(
         read_point  = 5'd2;
       end
       STATE_HULL_STEP: begin
-        memory_read = has_a;
-        read_point  = below_a;
+        memory_read = has_a && point_c != 5'd16;
+        read_point  = point_c + 5'd1;
       end
       STATE_HULL_MULTIPLY: begin
-        memory_read = point_c != 5'd16;
-        read_point  = point_c + 5'd1;
+        memory_read = 1'b1;
+        read_point  = below_a;
       end
       STATE_SEGMENT_START: begin
         memory_read = 1'b1;
@@ -367,10 +368,8 @@ module tp_alloc_engine #(
   end
 
   // Segment words after a hull or an advance, winner's ways after a grant
-  logic [31:0] segment_drop;
-  logic [4:0]  segment_span;
+  logic [4:0] segment_span;
 
-  assign segment_drop = segment_value - memory_word_half;
   assign segment_span = segment_next - segment_start;
   assign memory_write = state == STATE_SEGMENT_STORE || (state == STATE_GRANT && best_valid);
 
@@ -395,9 +394,7 @@ module tp_alloc_engine #(
     if (!rst_n) begin
       state      <= STATE_IDLE;
       best_valid <= 1'b0;
-      c_arriving <= 1'b0;
     end else begin
-      c_arriving <= 1'b0;
       case (state)
         STATE_IDLE: begin
           if (start) begin
@@ -433,13 +430,16 @@ module tp_alloc_engine #(
         // A pop down to vertex 0 pushes c at once
         STATE_HULL_COMPARE: begin
           if (pop && point_a != 5'd0) begin
-            state <= STATE_HULL_STEP;
+            state <= STATE_HULL_POP;
           end else if (point_c == 5'd16) begin
             state <= STATE_HULL_DONE;
           end else begin
-            state      <= STATE_HULL_STEP;
-            c_arriving <= 1'b1;
+            state <= STATE_HULL_STEP;
           end
+        end
+
+        STATE_HULL_POP: begin
+          state <= STATE_HULL_STEP;
         end
 
         STATE_HULL_DONE: begin
@@ -455,6 +455,14 @@ module tp_alloc_engine #(
         end
 
         STATE_SEGMENT_LOAD: begin
+          state <= STATE_SEGMENT_NEXT;
+        end
+
+        STATE_SEGMENT_NEXT: begin
+          state <= STATE_SEGMENT_DROP;
+        end
+
+        STATE_SEGMENT_DROP: begin
           state <= STATE_SEGMENT_STORE;
         end
 
@@ -548,12 +556,10 @@ module tp_alloc_engine #(
         value_c <= memory_data[63:32];
       end
 
-      // Push c onto a stack of one vertex. The point after c, requested at
-      // the start or with the last product, arrives now.
+      // Push c onto a stack of one vertex. Point 2, requested at the start,
+      // arrives now.
       STATE_HULL_STEP: begin
-        if (has_a) begin
-          value_c <= current_c;
-        end else begin
+        if (!has_a) begin
           point_a       <= point_b;
           value_a       <= value_b;
           has_a         <= 1'b1;
@@ -565,20 +571,21 @@ module tp_alloc_engine #(
         end
       end
 
-      // The point below a was requested two cycles ago and arrives now
+      // The point after c, requested with the terms, arrives now and is
+      // kept if c is pushed
       STATE_HULL_COMPARE: begin
         if (pop && point_a != 5'd0) begin
           mask[point_b] <= 1'b0;
           point_b       <= point_a;
           value_b       <= value_a;
           point_a       <= below_a;
-          value_a       <= memory_word_half;
         end else if (pop) begin
           mask[point_b] <= 1'b0;
           point_b       <= point_c;
           value_b       <= value_c;
           mask[point_c] <= 1'b1;
           point_c       <= point_c + 5'd1;
+          value_c       <= memory_word_half;
         end else begin
           point_a       <= point_b;
           value_a       <= value_b;
@@ -586,7 +593,13 @@ module tp_alloc_engine #(
           value_b       <= value_c;
           mask[point_c] <= 1'b1;
           point_c       <= point_c + 5'd1;
+          value_c       <= memory_word_half;
         end
+      end
+
+      // The point below the old a, requested with the products, arrives now
+      STATE_HULL_POP: begin
+        value_a <= memory_word_half;
       end
 
       STATE_HULL_DONE: begin
@@ -600,6 +613,14 @@ module tp_alloc_engine #(
 
       STATE_SEGMENT_LOAD: begin
         segment_value <= memory_word_half;
+      end
+
+      STATE_SEGMENT_NEXT: begin
+        segment_end_value <= memory_word_half;
+      end
+
+      STATE_SEGMENT_DROP: begin
+        segment_drop <= segment_value - segment_end_value;
       end
 
       STATE_SEGMENT_STORE: begin
