@@ -104,11 +104,33 @@ R16 An early tick latched new ``cfg_`` values  serious  The engine latches the c
     epoch's ``cfg_pages_per_way``, and the                                                         ``cfg_total_ways`` during a
     tier was overcommitted (128,000 pages                                                          quota stall with a held tick,
     planned, 192,000 given).                                                                       and the reference model
-R17 After ``presetn`` alone, the ``clk`` side  serious  The ``clk`` side cancels a waiting read    bench run apb_reset, asserting
-    could still hold an abandoned counter               when it sees the request fall, and the     ``presetn`` during a waiting
-    read, waiting for the clear or behind an            minimum ``presetn`` length of four         counter read and then reading
-    epoch scan, and acknowledged the next               ``pclk`` periods covers that crossing and  another register
+R17 After ``presetn`` alone, the ``clk`` side  serious  The ``clk`` side cancels a waiting read    bench run presetn_cancel,
+    could still hold an abandoned counter               when it sees the request fall, and the     asserting ``presetn`` during a
+    read, waiting for the clear or behind an            minimum ``presetn`` length of four         waiting counter read and then
+    epoch scan, and acknowledged the next               ``pclk`` periods covers that crossing and  reading another register
     request with the old read's data.                   the acknowledge's return to low.
+=== ========================================== ======== ========================================== ==============================
+
+Faults Found in Verification
+============================
+
+The faults below were found by the project's own runs after the plan was fixed.
+Each was fixed at its cause, and the run that found it stays in the test set.
+They are listed in the next table.
+
+=== ========================================== ======== ========================================== ==============================
+ID  Failing case                               Severity Fix                                        Found and covered by
+=== ========================================== ======== ========================================== ==============================
+V1  A read cut by ``rst_n`` 30 to 42 ns after  serious  The held read data and error of the        bench run resets, the sweep of
+    its setup completed OKAY with data zero.            ``clk`` side are no longer reset, so an    resets across every cycle of an
+    The ``clk`` side had acknowledged, then             acknowledge still crossing to ``pclk``     APB transfer
+    the reset cleared the held read data while          always answers with the data it was
+    the acknowledge was still crossing.                 raised for.
+V2  The allocator's epoch timer was zero at    serious  The wake count ends one edge earlier, so   bench run curves, with events
+    R+265, not R+264, so every tick, scan               the timer is zero at R+264 as the          on both edges of every scan
+    start and scan window came one edge late.           specification states.                      window and exact lost counts
+    Events on a window's first edge were
+    counted, and the next edge's were lost.
 === ========================================== ======== ========================================== ==============================
 
 What Was Checked
