@@ -18,3 +18,7 @@ tp_alloc_place_5,tp_alloc,dpl,0.0,0.0,4.7,54579,0,3979.9,30537
 tp_alloc_place_6,tp_alloc,dpl,-73.6,-457.7,4.6,61594,0,4086.4,31279
 tp_alloc_place_7,tp_alloc,dpl,-61.6,-380.4,4.4,49875,0,4043.1,30880
 tp_alloc_synth_1,tp_alloc,synth,,,,,,3521.3,28681
+tp_slice_place_6,tp_slice,dpl,0.0,0.0,4.6,,0,1537.9,9196
+tp_alloc_synth_2,tp_alloc,synth,,,,,,,29146
+tp_alloc_place_8,tp_alloc,dpl,0.0,0.0,4.8,,0,3944.2,29816
+tp_top_synth_2,tp_top,synth,,,,,,1156.0,7830
