@@ -14,11 +14,10 @@ tp_top       10,000            7,830          tp_top_synth_2
 All          about 110,000     72,100
 ============ ================= ============== ============================
 
-The counts include the 41 macros. The slice is under half of its estimate. Its
-tag loop maps to about 7,300 generic cells, most of them the two banks'
-forwarding muxes and order update, and its 2,411 flops are close to the plan.
-The allocator is 46% over its estimate, mostly in the scan datapath and the
-epoch engine (about 7,500 and 5,000 cells).
+The counts include the 41 macros. The slice is under half of its estimate,
+with 2,411 flops. The allocator is 46% over its estimate. A hierarchical
+synthesis of its first RTL gave about 9,300 cells in the eight counter lanes,
+7,500 in the scan datapath and 5,000 in the epoch engine.
 
 The specification sets ``WAYS`` within 12 to 16 to come nearest 110,000 cells.
 A smaller ``WAYS`` only lowers the count (about 19% fewer slice cells at 12),
