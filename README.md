@@ -47,9 +47,11 @@ Open:
 
 - Clock trees (H-tree at the top), routing, ECO, GDS, hand-off views and a
   whole `signoff run` at every level.
-- The project's own checks after routing: scan shift through every chain,
-  flat timing with extracted parasitics, tap spread, insertion, skew,
-  inter-partition hold, hold-buffer area and the summed static drop.
+- The project's own checks after routing. The scripts exist (`make
+  design-checks`: scan shift through every chain, flat timing, SLVT share,
+  hold-buffer area, insertion, skew and tap spread, and the summed static
+  drop), but most of their items wait for clock trees, routing and sign-off
+  reports, and they report those as not run (`runs/design_checks.rst`).
 - The allocator band overflows in global routing (49,875 in `tp_alloc_place_7`,
   most of it over the macros, which leave only M5 free), and the slice
   overflows by 1,725 (`tp_slice_place_5`). The allocator floorplan needs
@@ -100,6 +102,7 @@ Other targets:
 | `make LEVEL-STAGE` | one stage of a level, e.g. `make tp_slice-dpl` |
 | `make flow` | every level through detailed placement |
 | `make reset-sim-netlist` | the reset simulation on the synthesized netlists |
+| `make design-checks` | the project's own checks beyond sign-off |
 
 Required tools, all as installed on the build machine: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and
