@@ -252,7 +252,11 @@ buffer would otherwise share its net's name). A partition's tap net is ``clock_P
 (``clock_tap_west``, ``clock_tap_east``, ``clock_tap_centre`` and
 ``clock_tap_south``). These four are the only nets whose names contain
 ``tap``. Every H-tree net is a clock net that drives no register, so the global
-router keeps it on M6 and M7, the clock layers of the top.
+router keeps it on M6 and M7, the clock layers of the top. The H-tree's nets
+are routed at the layers' minimum width and twice their spacing, which keeps
+signal wires a track away from the branches. Twice the width would be an
+even multiple of the minimum, which the kit's deck refuses on M6 and M7
+(M6.W.3 and M7.W.3).
 
 Region trees and matching
 -------------------------
@@ -263,9 +267,16 @@ each measured on the timer at SS.
 
 1. The tree builder balances a clock gate's clock pin against the registers
    beside it, so the gated registers come later by the gate and its own
-   tree, 85 ps at SS. The registers that a region tree clocks directly are
-   moved behind one more buffer for each leaf net until their mean arrival
-   reaches the gated registers'.
+   tree, whose depth differs from gate to gate. Each region's registers are
+   therefore taken as groups: those on one leaf net of the region tree, and
+   those below one station lane's clock gate. A group that stands more than
+   10 ps before the region's latest group goes behind one more BUFx4, at its
+   registers' centre or ahead of its gate's clock pin, until every group is
+   within 10 ps of the latest. The latest group is taken once, before any
+   buffer is added. In ``tp_top_route_5``, where only the direct registers
+   were moved as one, the groups' mean arrivals spread over 62 ps in the
+   centre region and 66 ps in the west at the estimate, each group within
+   2 ps, and the latest lanes set the flat skew.
 2. Each region gets a chain of buffers after its tap net until its registers'
    mean arrival lies midway between the insertions that the partitions' slow
    views give (``max_clock_tree_path``). The top's registers then sit between
@@ -328,29 +339,36 @@ centred on its mean. A region whose flops lie mostly early or late can still
 take the die-wide span over the limit with every target met, so the flat
 clock-tree check on the final databases, not these targets, decides.
 
-The allocator's clock is the reference, because it will not be rebuilt
-before the top. Its sign-off run (``tp_alloc_route_10``) gives a clock latency,
-the registers' mean arrival midway between early and late, of 275.2 ps at SS
-and 160.4 ps at FF, and its flops span 249.9 to 332.6 ps at SS and 142.5 to
-210.6 ps at FF from its pin on the same basis. Read late, as the clock-tree
-check reads them, they span 271.9 to 357.6 ps and 153.7 to 225.8 ps.
+Both partition types share one insertion target, the allocator's clock
+latency in its sign-off run ``tp_alloc_route_10``: the registers' mean
+arrival midway between early and late, 275.2 ps at SS and 160.4 ps at FF
+from the ``clk`` pin. That run's flops spanned 249.9 to 332.6 ps at SS and
+142.5 to 210.6 ps at FF on the same basis, and 271.9 to 357.6 ps and 153.7
+to 225.8 ps read late, as the clock-tree check reads them.
 
-The slice's tree stage therefore has these targets:
+Each partition's tree stage has these targets:
 
 - The registers' mean arrival must lie within 15 ps of 275.2 ps at SS and of
   160.4 ps at FF. Buffers between the ``clk`` pin and the tree's root supply
-  the difference, which was about 30 ps at SS and 20 ps at FF. A buffer
-  delays both corners in about the ratio of the tree's own latencies, so one
-  chain meets both.
-- The flops' own skew must stay at or under 50 ps at both corners, read
-  late on the stage's estimated parasitics, well within the region share
-  of 70 ps, since its mean is matched only to 15 ps.
+  the difference. A buffer delays both corners in about the ratio of the
+  tree's own latencies, so one chain meets both.
+- The flops' own skew, read late on the stage's estimated parasitics, must
+  stay at or under 50 ps in the slice and 70 ps, the region share, in the
+  allocator. The stage stops where a limit is missed.
 
-The partitions' clocks before and after the change are compared in the
-next table, as sign-off reads them (midway between early and late, from the
-partition's pin). The slice's flops now lie within the allocator's span at
-both corners, where before its earliest flop came 22.8 ps ahead of the
-allocator's at SS.
+The partitions' constraints drive the ``clk`` pin with the top's tap buffer
+(``BUFx16f_ASAP7_75t_L``) and every other input with a ``BUFx2``. With the
+``BUFx2`` on its clock as well, the allocator, whose pin feeds its tree's
+root and the macro clock buffers directly, read its earliest flop 43 ps later
+at SS alone than in the flat reading of the whole block (271.9 against
+228.4 ps after its tap), so the slice's tree was matched to a figure the
+allocator did not have at the top. In the flat reading of ``tp_top_route_5``
+the allocator's flops spanned 401.0 to 486.5 ps at SS from the chip's pin
+and the slices' 443.7 to 511.1 ps.
+
+The partitions' clocks before the common target are compared in the next
+table, as sign-off reads them (midway between early and late, from the
+partition's pin, the ``clk`` pin driven by a ``BUFx2``).
 
 ============================ ================= ================= =================
 Figure (ps)                  tp_alloc_route_10 tp_slice_freeze_3 tp_slice_tree_1
@@ -362,14 +380,7 @@ Flop arrivals, FF            142.5 to 210.6    129.2 to 163.1    153.7 to 178.0
 ============================ ================= ================= =================
 
 The insertion to the latest flop stays well under 600 ps, at about
-180 ps to a tap and 360 ps inside the allocator at SS.
-
-The allocator's own skew, 85.7 ps at SS and 72.1 ps at FF read late, is
-above the region share of 70 ps. With the slice inside its span, the skew at
-the flops between the partitions is set by the allocator alone, about 86 ps
-at SS plus the spread of their taps, which leaves 14 ps for the taps. The allocator needs the same limits at
-its next rebuild, and the top must match its regions again to the
-partitions' new views. The flat skew has not been measured since.
+180 ps to a tap and 360 ps inside a partition at SS.
 
 Reset Distribution
 ==================

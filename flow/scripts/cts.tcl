@@ -560,8 +560,7 @@ report_macro_clocks $macros
 # Where a level sets clock_insertion_target (ps at each corner), buffers are
 # added between the clk port and the tree, one at a time, until the
 # registers' mean arrival passes the target at a corner, and the count that
-# came nearest at both corners is kept. The first buffer adds little, since
-# it relieves the port's driver. The mean is taken as sign-off takes its
+# came nearest at both corners is kept. The mean is taken as sign-off takes its
 # clock latency, midway between early and late, and the flops' span late, as
 # the skew and insertion limits read it. The macro clocks hang below the
 # delay, so their lead is kept.

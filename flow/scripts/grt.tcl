@@ -52,7 +52,12 @@ if {[info commands legalize] eq ""} {
   }
 }
 
-repair_design
+# A level may keep a margin below its slew and capacitance limits
+# (repair_design_options in backend.tcl)
+if {![info exists repair_design_options]} {
+  set repair_design_options {}
+}
+repair_design {*}$repair_design_options
 global_route -start_incremental
 legalize
 incr overflow [route $build_dir/reports/10_grt.design.rpt -end_incremental -allow_congestion]

@@ -23,6 +23,21 @@ set clock_root_buffer         BUFx12f_ASAP7_75t_L
 set macro_clock_buffer        BUFx6f_ASAP7_75t_L
 set macro_clock_pins          {fakeregfile_128x64 {rclk wclk} fakeram_256x64 {clk}}
 
+# The registers' mean arrival is brought to the slices' insertion target at
+# SS and FF by buffers ahead of the tree, so that the flops of both
+# partition types fall in one span at the top. The skew limit is the
+# allocator's share of the block's skew budget.
+set clock_insertion_target    {slow 275.2 fast 160.4}
+set clock_insertion_tolerance {slow 15.0  fast 15.0}
+set clock_skew_limit          {slow 70.0  fast 70.0}
+set clock_delay_buffer        BUFx4_ASAP7_75t_L
+
+# Flops across a macro from their leaf buffer, which the tree stage refuses
+# (three in the first tree with these limits), move to a leaf on their own
+# side, or get one, as in the slice (cts.tcl). The reach is the tree
+# builder's own cluster diameter, so that no other flop moves.
+set clock_sink_reach          50.0
+
 # The macro clock pins lead the registers' mean arrival by this much at FF,
 # which covers most of the macros' 55 ps input hold
 set macro_clock_lead          40.0

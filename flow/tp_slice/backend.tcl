@@ -35,9 +35,10 @@ set macro_clock_pins          {fakeregfile_128x64 {rclk wclk}}
 # away, with a clock slew above 60 ps at TT; see clock_sink_reach.
 set clock_cluster_diameter    20.0
 
-# The registers' mean arrival is brought to the allocator's clock latency at
-# SS and FF by buffers ahead of the tree, so that the slice's flops fall
-# within the allocator's span and events between them meet a like clock
+# The registers' mean arrival is brought to the partitions' common insertion
+# target at SS and FF by buffers ahead of the tree, the allocator's clock
+# latency before it had a target, so that the flops of both partition types
+# fall in one span and events between them meet a like clock
 set clock_insertion_target    {slow 275.2 fast 160.4}
 set clock_insertion_tolerance {slow 15.0  fast 15.0}
 set clock_skew_limit          {slow 50.0  fast 50.0}

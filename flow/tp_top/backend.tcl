@@ -20,7 +20,8 @@ set htree_branch_sizes        {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_7
                                BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set htree_layers              {M6 M7}
 
-# Buffers that bring the registers beside a clock gate to the gated ones
+# Buffers that bring each group of a region's registers, those on one leaf
+# net or below one clock gate, to the region's latest group
 set gate_balance_buffer       BUFx4_ASAP7_75t_L
 set gate_balance_step         20.0
 set gate_balance_limit        8
@@ -48,6 +49,13 @@ set clock_root_buffer         BUFx12f_ASAP7_75t_L
 # between the flow's timing and sign-off's
 set setup_margin              0.0
 set hold_margin               10.0
+
+# Slew and capacitance are repaired 15% below their limits at the tree,
+# global route and ECO. With none, the routed top of tp_top_route_5 had 11
+# pins over the slew limit, and six remained after the ECO's round on nets
+# that the round's estimate took as met, the worst a BUFx2 driving one
+# allocator pin about 100 um away at 360.8 ps against 320 ps.
+set repair_design_options     {-slew_margin 15 -cap_margin 15}
 
 # ----------------------------------------------------------------------------
 # Routing

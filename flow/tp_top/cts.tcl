@@ -184,49 +184,78 @@ detailed_placement -max_displacement {54 54}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Registers beside the clock gates
+# Groups of registers within each region
 # ----------------------------------------------------------------------------
-# The tree builder balances a clock gate's clock pin against the registers
-# beside it, so the gate's own delay and the tree below it come on top for
-# the gated registers. The registers that a region tree clocks directly are
-# moved behind one more buffer at a time, a buffer for each leaf net, until
-# their mean arrival at SS reaches the gated registers'.
+# A region's registers fall into groups that the tree builder balances only
+# coarsely: those that a leaf net of the region tree clocks directly, and
+# those below each station lane's clock gate, whose own tree comes on top of
+# the gate's delay and differs in depth from gate to gate. At the estimate
+# of tp_top_route_5 the groups' mean arrivals at SS spread over 62 ps in the
+# centre region and 65 ps in the west, each group within 2 ps, and the flat
+# reading of the routed block found the latest gated lanes 45 ps behind the
+# rest. Each group that stands more than half a step before its region's
+# latest group goes behind one more buffer, a direct group at its registers'
+# centre and a gated group ahead of its gate's clock pin, until every group
+# is within half a step of the latest. Each region's latest group is taken
+# once, before any buffer is added: taken again at every step, it rose by
+# about 12 ps a step, as a group just short of the mark went past it.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-set groups {}
-set gated_sinks {}
+# Region, pins to delay, registers to measure
+set balance_groups {}
 foreach {tap junction place} $taps {
   if {[string match u_* $tap]} continue
   foreach net [region_tree_nets [dict get $tap_nets $tap]] {
     if {[llength [set sinks [register_sinks $net]]]} {
-      lappend groups $sinks
+      lappend balance_groups [list $tap $sinks $sinks]
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+        set gated {}
         foreach gated_net [region_tree_nets [[[output_iterm $inst] getNet] getName]] {
-          lappend gated_sinks {*}[register_sinks $gated_net]
+          lappend gated {*}[register_sinks $gated_net]
+        }
+        if {[llength $gated]} {
+          lappend balance_groups [list $tap [list $iterm] $gated]
         }
       }
     }
   }
 }
-set direct_sinks [concat {*}$groups]
+utl::info FLW 261 "[llength $balance_groups] register groups in the top's regions"
 
+set latest [dict create]
 for {set step 0} {$step < $gate_balance_limit} {incr step} {
   sta::worst_slack_cmd max
-  set gated_ps  [pins_mean_ps $gated_sinks slow]
-  set direct_ps [pins_mean_ps $direct_sinks slow]
-  utl::info FLW 260 [format "gate balance %d: direct registers %.1f ps, gated %.1f ps at SS" \
-    $step $direct_ps $gated_ps]
-  if {$direct_ps >= $gated_ps - $gate_balance_step / 2} break
-  set index 0
-  foreach sinks $groups {
-    delay_sinks $sinks $gate_balance_buffer clock_balance_${step}_$index
-    incr index
+  set means {}
+  foreach group $balance_groups {
+    lassign $group tap pins sinks
+    set mean [pins_mean_ps $sinks slow]
+    lappend means $mean
+    if {$step == 0 && (![dict exists $latest $tap] || $mean > [dict get $latest $tap])} {
+      dict set latest $tap $mean
+    }
   }
+  set delayed 0
+  foreach group $balance_groups mean $means {
+    lassign $group tap pins sinks
+    if {$mean < [dict get $latest $tap] - $gate_balance_step / 2} {
+      delay_sinks $pins $gate_balance_buffer clock_balance_${step}_$delayed
+      incr delayed
+    }
+  }
+  dict for {tap value} $latest {
+    set values [lmap group $balance_groups mean $means {
+      expr {[lindex $group 0] eq $tap ? $mean : [continue]}
+    }]
+    utl::info FLW 260 [format "group balance %d: region %-6s groups %.1f to %.1f ps at SS, mark %.1f ps" \
+      $step $tap [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $value]
+  }
+  if {!$delayed} break
+  utl::info FLW 262 "group balance $step: $delayed groups behind one more buffer"
   estimate_parasitics -placement
 }
 adopt_into_fences
@@ -385,23 +414,26 @@ foreach name $htree_cells {
   set_dont_touch [get_nets [[[output_iterm $inst] getNet] getName]]
 }
 
-# H-tree wires at twice the width and spacing of their layers. After the
-# first detailed route the taps, matched to 7.8 ps on the estimate, spread
-# 23.6 ps at SS, partly from signal wires at minimum space beside the
-# branches; the wider rule lowers both that coupling and the wire resistance.
+# H-tree wires at the minimum width and twice the spacing of their layers.
+# After the first detailed route the taps, matched to 7.8 ps on the
+# estimate, spread 23.6 ps at SS, partly from signal wires at minimum space
+# beside the branches; the wider space lowers that coupling. Twice the width
+# broke the deck's rule that an M6 vertical or M7 horizontal wire may not be
+# an even multiple of the minimum width (M6.W.3), and the minimum width is
+# also the one that the tree's estimate uses.
 set tech [$db getTech]
 set ndr_widths {}
 set ndr_spacings {}
 foreach name $htree_layers {
   set layer [$tech findLayer $name]
   set dbu [$tech getDbUnitsPerMicron]
-  lappend ndr_widths   $name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend ndr_widths   $name [expr {double([$layer getWidth]) / $dbu}]
   lappend ndr_spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
-create_ndr -name htree_2w2s -width $ndr_widths -spacing $ndr_spacings
-assign_ndr -ndr htree_2w2s -net clk
+create_ndr -name htree_1w2s -width $ndr_widths -spacing $ndr_spacings
+assign_ndr -ndr htree_1w2s -net clk
 foreach name $htree_cells {
-  assign_ndr -ndr htree_2w2s -net [[[output_iterm [$block findInst $name]] getNet] getName]
+  assign_ndr -ndr htree_1w2s -net [[[output_iterm [$block findInst $name]] getNet] getName]
 }
 
 # ----------------------------------------------------------------------------
@@ -413,7 +445,7 @@ read_constraints
 estimate_parasitics -placement
 report_taps "final" [tap_arrivals]
 
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
   -repair_tns 100 -verbose
 

@@ -105,8 +105,8 @@ proc eco_edits {} {
 # After the swaps, timing repair takes only a corner that still misses, to
 # keep the round's reroute small
 proc eco_repair {} {
-  global setup_margin hold_margin eco_repair_options
-  repair_design
+  global setup_margin hold_margin eco_repair_options repair_design_options
+  repair_design {*}$repair_design_options
   set kinds {}
   if {[sta::worst_slack -corner slow -max] < $setup_margin} {
     lappend kinds -setup
