@@ -100,7 +100,8 @@ name      = "test_mode"
 input_ns  = [-0.005, 0.57]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
+# The top's H-tree tap buffer drives the partition's clock pin
 [[timing.port]]
 name      = "clk"
-driver    = "BUFx2_ASAP7_75t_R"
+driver    = "BUFx16f_ASAP7_75t_L"
 load_ff   = 4

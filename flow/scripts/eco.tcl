@@ -149,6 +149,104 @@ proc pin_cut_nets {} {
   return $names
 }
 
+# Nets whose loads extraction reads over the slew limit at either corner.
+# Repair sees a routed net by estimate: on the slice's first build with a
+# common insertion target it found 3 of the 57 pins that extraction read
+# over 320 ps, all on a BUFx24 driving the scan enable of 96 flops, whose
+# wire added 117 ps of delay and 335 ps of slew at FF.
+proc slew_violating_nets {} {
+  set names {}
+  foreach corner {slow fast} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner $corner
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} continue
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+      }
+      if {![llength $pin]} {
+        utl::error FLW 232 "slew report names $name, which is no pin or port"
+      }
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {[lsearch -exact $names $net] < 0} {
+        lappend names $net
+      }
+    }
+  }
+  return $names
+}
+
+# Splits each such net: its loads are halved along the longer side of their
+# box until a group has at most eco_split_fanout of them, and each group
+# gets a buffer at its centre, or halfway to the driver where the centre
+# lies farther than eco_split_reach from it. The new cells are legalized and
+# the nets routed again with the round's other edits.
+proc split_slew_nets {} {
+  global eco_split_buffer eco_split_fanout eco_split_reach
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach name [slew_violating_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
+                                   [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {$driver eq {} || ![llength $loads] || [[$driver getInst] isDoNotTouch]} {
+      utl::warn FLW 233 "$name: no driver that an ECO may change, not split"
+      continue
+    }
+    set box [[$driver getInst] getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set groups [list $loads]
+    set done {}
+    while {[llength $groups]} {
+      set group [lindex $groups 0]
+      set groups [lrange $groups 1 end]
+      if {[llength $group] <= $eco_split_fanout} {
+        lappend done $group
+        continue
+      }
+      set xs [lmap load $group {lindex $load 1}]
+      set ys [lmap load $group {lindex $load 2}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set sorted [lsort -integer -index $axis $group]
+      set half [expr {[llength $sorted] / 2}]
+      lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+    foreach group $done {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+      if {hypot($x - $driver_x, $y - $driver_y) > $eco_split_reach * $dbu} {
+        set x [expr {($x + $driver_x) / 2}]
+        set y [expr {($y + $driver_y) / 2}]
+      }
+      set pins [lmap load $group {
+        set iterm [lindex $load 0]
+        get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }]
+      insert_buffer -buffer_cell $eco_split_buffer -load_pins $pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_split_$split -net_name eco_split_${split}_net
+      incr split
+    }
+    utl::info FLW 234 "$name: [llength $loads] loads in [llength $done] groups, each behind a $eco_split_buffer"
+  }
+  utl::info FLW 235 "$split buffers split the nets over the slew limit"
+}
+
 extracted_parasitics $build_dir/11_drt.odb $build_dir/11_drt.spef
 set found [misses]
 utl::info FLW 220 "routed $level: [expr {[llength $found] ? [join $found {, }] : {no misses}}]"
@@ -184,6 +282,23 @@ set eco_setup_margin [expr {$setup_margin + $eco_setup_aim}]
 if {![info exists eco_repair_options]} {
   set eco_repair_options {-skip_buffering -skip_gate_cloning}
 }
+# Slew and capacitance are repaired 15% below their limits, since repair
+# reads the nets by estimate: on the routed slice of the first build with a
+# common insertion target it found 1 slew miss where extraction read 57, on
+# the scan enable's nets, and 33 remained after the round.
+if {![info exists eco_design_options]} {
+  set eco_design_options {-slew_margin 15 -cap_margin 15}
+}
+# Nets split ahead of the round (split_slew_nets)
+if {![info exists eco_split_buffer]} {
+  set eco_split_buffer BUFx6f_ASAP7_75t_L
+}
+if {![info exists eco_split_fanout]} {
+  set eco_split_fanout 24
+}
+if {![info exists eco_split_reach]} {
+  set eco_split_reach 20.0
+}
 
 if {[llength $found] || [llength $marked]} {
   set before [net_shapes]
@@ -199,14 +314,15 @@ if {[llength $found] || [llength $marked]} {
   set edited {}
   if {[info commands eco_edits] ne ""} {
     eco_edits
-    dict for {name pins} [net_shapes] {
-      if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-      set net [$block findNet $name]
-      if {[set wire [$net getWire]] ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      lappend edited $net
+  }
+  split_slew_nets
+  dict for {name pins} [net_shapes] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[set wire [$net getWire]] ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
+    lappend edited $net
   }
 
   global_route -start_incremental
@@ -220,7 +336,7 @@ if {[llength $found] || [llength $marked]} {
     if {[info commands eco_repair] ne ""} {
       eco_repair
     } else {
-      repair_design
+      repair_design {*}$eco_design_options
       repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin \
         -repair_tns 100 -verbose {*}$eco_repair_options
     }
