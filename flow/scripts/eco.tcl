@@ -167,7 +167,7 @@ proc slew_violating_nets {} {
         set pin [get_ports -quiet $name]
       }
       if {![llength $pin]} {
-        utl::error FLW 232 "slew report names $name, which is no pin or port"
+        utl::error FLW 237 "slew report names $name, which is no pin or port"
       }
       set net [get_full_name [get_nets -of_objects $pin]]
       if {[lsearch -exact $names $net] < 0} {
@@ -203,7 +203,7 @@ proc split_slew_nets {} {
       }
     }
     if {$driver eq {} || ![llength $loads] || [[$driver getInst] isDoNotTouch]} {
-      utl::warn FLW 233 "$name: no driver that an ECO may change, not split"
+      utl::warn FLW 238 "$name: no driver that an ECO may change, not split"
       continue
     }
     set box [[$driver getInst] getBBox]
@@ -242,9 +242,9 @@ proc split_slew_nets {} {
         -buffer_name eco_split_$split -net_name eco_split_${split}_net
       incr split
     }
-    utl::info FLW 234 "$name: [llength $loads] loads in [llength $done] groups, each behind a $eco_split_buffer"
+    utl::info FLW 239 "$name: [llength $loads] loads in [llength $done] groups, each behind a $eco_split_buffer"
   }
-  utl::info FLW 235 "$split buffers split the nets over the slew limit"
+  utl::info FLW 241 "$split buffers split the nets over the slew limit"
 }
 
 extracted_parasitics $build_dir/11_drt.odb $build_dir/11_drt.spef
@@ -315,7 +315,6 @@ if {[llength $found] || [llength $marked]} {
   if {[info commands eco_edits] ne ""} {
     eco_edits
   }
-  split_slew_nets
   dict for {name pins} [net_shapes] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
     set net [$block findNet $name]
@@ -332,6 +331,10 @@ if {[llength $found] || [llength $marked]} {
     $iterm disconnect
     $iterm connect $net
   }
+  # Nets are split once the route has started, as repair's own buffers are,
+  # so that it routes them: split ahead of it, as the level's own edits
+  # are, two of the slice's eight new nets were left without wires
+  split_slew_nets
   if {[llength $found]} {
     if {[info commands eco_repair] ne ""} {
       eco_repair
