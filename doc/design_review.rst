@@ -211,3 +211,42 @@ every figure in the table is a hand estimate.
 
 A later change to the architecture gets the same review, and its findings are
 added to this table.
+
+Review of the Clock Changes
+===========================
+
+The second closure pass changed the clocking plan: one insertion target for
+both partition types, the partitions' ``clk`` pin modelled as driven by the
+top's tap buffer, the top's registers balanced group by group within each
+region, the H-tree rule at minimum width and twice the spacing, and the
+ECO's split of nets over the slew limit. The changed plan and its scripts
+were reviewed again from the specification alone, in the same way as above.
+The cases that failed or could not be decided are listed in the next table.
+
+=== ========================================== ======== ========================================== ==============================
+ID  Failing case                               Severity Fix                                        Covered by
+=== ========================================== ======== ========================================== ==============================
+P10 Events from slices of the old target into  serious  Both partitions rebuilt on the common      own check flat-timing, hold
+    the allocator moved 43 ps later need 38 ps          target, so their means differ by the taps  at FF per partition pair
+    of hold against the 20 ps shares at FF              and the tolerances only
+P11 The regions aim at the middle of the       minor    Text corrected: the top's registers sit    own check clock-tree, flat
+    partitions' latest insertions, not their            somewhat after the partitions' means,      skew at SS and FF
+    means, so the top's registers do not sit            inside their spans
+    between the partition types
+P12 A group 10.1 ps early gets a whole BUFx4   minor    Text corrected: a group ends from 10 ps    tree stage lines FLW-0260
+    and lands past the region's latest group            before the latest group to one buffer
+                                                        step after it
+P13 The skew shares add to exactly 100 ps,     serious  None in the plan; the flat check on the    own check clock-tree; pending
+    while two partitions may stand 30 ps apart          final databases decides, as for P4         row clk-skew while it fails
+    within their tolerances
+P14 At minimum width the long west and east    minor    Branch buffers are sized on the estimate   own check clock-tree, flat
+    branches carry about 11 ps more wire delay          at both corners; no match after routing    tap spread at SS and FF
+    than the short ones, which sizing matches           (as P5)
+    to about 3 ps
+=== ========================================== ======== ========================================== ==============================
+
+The cases that held were the clock gates' enable timing with a buffer ahead
+of the gate's clock pin, shift mode with ``scan_en`` held and the split
+scan-enable nets, the group balance made at SS only against the skew at FF,
+insertion under 600 ps with about 58 ps to spare at SS, and the ``clk`` pin's
+driver model now that the port feeds only the first delay buffer.

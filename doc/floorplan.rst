@@ -271,16 +271,18 @@ each measured on the timer at SS.
    therefore taken as groups: those on one leaf net of the region tree, and
    those below one station lane's clock gate. A group that stands more than
    10 ps before the region's latest group goes behind one more BUFx4, at its
-   registers' centre or ahead of its gate's clock pin, until every group is
-   within 10 ps of the latest. The latest group is taken once, before any
+   registers' centre or ahead of its gate's clock pin, so that every group
+   ends from 10 ps before the latest group to one buffer step after it.
+   The latest group is taken once, before any
    buffer is added. In ``tp_top_route_5``, where only the direct registers
    were moved as one, the groups' mean arrivals spread over 62 ps in the
    centre region and 66 ps in the west at the estimate, each group within
    2 ps, and the latest lanes set the flat skew.
 2. Each region gets a chain of buffers after its tap net until its registers'
    mean arrival lies midway between the insertions that the partitions' slow
-   views give (``max_clock_tree_path``). The top's registers then sit between
-   the slices' and the allocator's.
+   views give (``max_clock_tree_path``), which is the latest insertion of
+   each view rather than its mean. The top's registers therefore sit
+   somewhat after the partitions' mean arrivals, inside their spans.
 3. Every branch starts with BUFx16f cells, so a tap can only be made later.
    Each branch buffer takes the size that brings its tap nearest the latest
    tap at both SS and FF. Every size is tried, since the delay does not fall
@@ -356,8 +358,9 @@ Each partition's tree stage has these targets:
   stay at or under 50 ps in the slice and 70 ps, the region share, in the
   allocator. The stage stops where a limit is missed.
 
-The partitions' constraints drive the ``clk`` pin with the top's tap buffer
-(``BUFx16f_ASAP7_75t_L``) and every other input with a ``BUFx2``. With the
+The partitions' constraints drive the ``clk`` pin with a ``BUFx8``, the
+strongest cell that sign-off accepts as a port's driver, in place of the
+top's ``BUFx16f`` tap buffer, and every other input with a ``BUFx2``. With the
 ``BUFx2`` on its clock as well, the allocator, whose pin feeds its tree's
 root and the macro clock buffers directly, read its earliest flop 43 ps later
 at SS alone than in the flat reading of the whole block (271.9 against

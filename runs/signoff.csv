@@ -17,18 +17,18 @@ tp_alloc,wire_length_um,264791
 tp_slice,bench_lookups_per_cycle,8
 tp_slice,bench_workload_end_ns,8037
 tp_slice,bench_workload_start_ns,241
-tp_slice,cell_area_um2,1694.28
+tp_slice,cell_area_um2,1695.16
 tp_slice,core_area_um2,6902.11
 tp_slice,die_area_um2,7265.68
 tp_slice,excepted_endpoints,0
 tp_slice,exceptions,1
-tp_slice,hold_slack_ns,0.009159
+tp_slice,hold_slack_ns,0.009179
 tp_slice,period_ns,1
-tp_slice,power_mw,21.7355
-tp_slice,setup_slack_ns,0.020741
+tp_slice,power_mw,21.7357
+tp_slice,setup_slack_ns,0.02192
 tp_slice,synth_cells,9082
 tp_slice,timed_endpoints,11226
-tp_slice,wire_length_um,90657.4
+tp_slice,wire_length_um,90704.3
 tp_top,aspect,1.25
 tp_top,bench_lookups_per_cycle,8
 tp_top,bench_workload_end_ns,8037

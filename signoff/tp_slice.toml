@@ -104,8 +104,9 @@ name      = "test_mode"
 input_ns  = [-0.005, 0.57]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
-# The top's H-tree tap buffer drives the partition's clock pin
+# The top's H-tree tap buffer drives the partition's clock pin, modelled by
+# the strongest mid-size buffer
 [[timing.port]]
 name      = "clk"
-driver    = "BUFx16f_ASAP7_75t_L"
+driver    = "BUFx8_ASAP7_75t_L"
 load_ff   = 4

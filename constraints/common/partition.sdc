@@ -31,9 +31,10 @@ set boundary_scan_max    5000.0
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 
-# The clock port is driven by the top's H-tree tap buffer. With the data
-# ports' BUFx2 on it, the allocator's port feeds its tree's root and the
-# macro clock buffers directly, and its earliest flop read 43 ps later at SS
-# alone than in the flat reading of the whole block; the slice's tree was
-# matched to the allocator's on that figure.
-set_driving_cell -lib_cell BUFx16f_ASAP7_75t_L -pin Y [get_ports clk]
+# The clock port is driven by the top's H-tree tap buffer, a BUFx16f, here
+# modelled by the strongest mid-size buffer. With the data ports' BUFx2 on
+# it, the allocator's port fed its tree's root and the macro clock buffers
+# directly, and its earliest flop read 43 ps later at SS alone than in the
+# flat reading of the whole block; the slice's tree was matched to the
+# allocator's on that figure.
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]
