@@ -229,9 +229,9 @@ ID  Failing case                               Severity Fix                     
 P10 Events from slices of the old target into  serious  Both partitions rebuilt on the common      own check flat-timing, hold
     the allocator moved 43 ps later need 38 ps          target, so their means differ by the taps  at FF per partition pair
     of hold against the 20 ps shares at FF              and the tolerances only
-P11 The regions aim at the middle of the       minor    Text corrected: the top's registers sit    own check clock-tree, flat
-    partitions' latest insertions, not their            somewhat after the partitions' means,      skew at SS and FF
-    means, so the top's registers do not sit            inside their spans
+P11 The regions aim at the middle of the       minor    The regions aim at the partitions' common  own check clock-tree, flat
+    partitions' latest insertions, not their            insertion target, the mean that the        skew at SS and FF
+    means, so the top's registers do not sit            partitions' tree stages aim at
     between the partition types
 P12 A group 10.1 ps early gets a whole BUFx4   minor    Text corrected: a group ends from 10 ps    tree stage lines FLW-0260
     and lands past the region's latest group            before the latest group to one buffer

@@ -273,16 +273,20 @@ each measured on the timer at SS.
    10 ps before the region's latest group goes behind one more BUFx4, at its
    registers' centre or ahead of its gate's clock pin, so that every group
    ends from 10 ps before the latest group to one buffer step after it.
-   The latest group is taken once, before any
-   buffer is added. In ``tp_top_route_5``, where only the direct registers
+   The latest group is taken once, before any buffer is added. In
+   ``tp_top_route_5``, where only the direct registers
    were moved as one, the groups' mean arrivals spread over 62 ps in the
    centre region and 66 ps in the west at the estimate, each group within
    2 ps, and the latest lanes set the flat skew.
-2. Each region gets a chain of buffers after its tap net until its registers'
-   mean arrival lies midway between the insertions that the partitions' slow
-   views give (``max_clock_tree_path``), which is the latest insertion of
-   each view rather than its mean. The top's registers therefore sit
-   somewhat after the partitions' mean arrivals, inside their spans.
+2. Each region gets a chain of buffers after its tap net until its
+   registers' mean arrival after the tap reaches the partitions' common
+   insertion target (275.2 ps at SS), the mean that both partitions' tree
+   stages aim at from their ``clk`` pin. The top's registers then sit at the
+   partitions' mean arrival. The aim before was the midpoint of the
+   partitions' latest insertions in their slow views
+   (``max_clock_tree_path``). It stood 20 to 37 ps above the partitions'
+   means with the views of ``tp_slice_tree_1`` and ``tp_alloc_route_10``, and
+   49 ps above with those of this pass (297.4 and 351.5 ps).
 3. Every branch starts with BUFx16f cells, so a tap can only be made later.
    Each branch buffer takes the size that brings its tap nearest the latest
    tap at both SS and FF. Every size is tried, since the delay does not fall

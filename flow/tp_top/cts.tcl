@@ -268,21 +268,11 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # A region tree is far shallower than a partition's, so each region gets a
 # chain of buffers after its tap until its registers' mean arrival reaches
-# the middle of the partitions' own insertions from their taps. The tap
-# arrivals stay matched, and the top's registers sit between the slices' and
-# the allocator's, which keeps the skew at the flops within the limit.
-set insertions {}
-foreach partition $partition_masters {
-  set insertion [view_insertion_ps $view_dir/${partition}_slow.lib]
-  if {$insertion eq {}} {
-    utl::warn FLW 255 "$partition: its slow view has no clock tree, so its insertion is not counted"
-    continue
-  }
-  utl::info FLW 256 [format "%s: insertion %.1f ps at SS in its slow view" $partition $insertion]
-  lappend insertions $insertion
-}
-set partition_insertion [expr {[llength $insertions] ? \
-  ([tcl::mathfunc::min {*}$insertions] + [tcl::mathfunc::max {*}$insertions]) / 2 : 0.0}]
+# the partitions' common insertion target, the mean arrival after the clk
+# pin that both partitions' tree stages aim at. The midpoint of the
+# partitions' views' latest insertions, the aim before, stood 20 to 37 ps
+# above the partitions' means, and the top's registers came late.
+set partition_insertion 275.2
 
 proc delay_region {tap master} {
   set block [ord::get_db_block]

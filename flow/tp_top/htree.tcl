@@ -88,27 +88,6 @@ proc sink_mean_ps {net_name corner} {
   return [pins_mean_ps $sinks $corner]
 }
 
-# The latest clock tree insertion that a partition's Liberty view gives at
-# one corner, or nothing for a view of a partition without a tree, whose
-# shortest clock path is zero
-proc view_insertion_ps {file} {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  set found {}
-  foreach side {min max} {
-    set pattern [string map [list SIDE $side] \
-      {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
-    if {[regexp $pattern $text -> value]} {
-      dict set found $side $value
-    }
-  }
-  if {![dict exists $found max] || ![dict exists $found min] || [dict get $found min] <= 0.0} {
-    return {}
-  }
-  return [dict get $found max]
-}
-
 # Nets of a region tree below its tap, through the tree's buffers but not
 # through clock gates
 proc region_tree_nets {tap_net_name} {
