@@ -92,3 +92,17 @@ tp_top_route_5,tp_top,cts,0.7,0.0,8.9,,,2348.6,15065
 tp_top_route_5,tp_top,grt,0.5,0.0,10.0,0,,2351.9,15096
 tp_top_route_5,tp_top,drt,131.6,0.0,-22.1,,0,2351.9,15096
 tp_top_route_5,tp_top,eco,12.4,0.0,3.0,,0,2350.9,15092
+tp_slice_tree_3,tp_slice,dpl,6.9,0.0,4.8,,,1538.6,9428
+tp_slice_tree_3,tp_slice,cts,-0.5,-0.7,8.9,,,1666.0,10573
+tp_slice_tree_3,tp_slice,grt,0.2,0.0,10.2,0,,1690.6,10895
+tp_slice_tree_3,tp_slice,drt,-21.8,,,,0,1690.6,10895
+tp_slice_tree_3,tp_slice,eco,21.9,0.0,9.2,,0,1695.2,10950
+tp_alloc_route_11,tp_alloc,dpl,6.4,0.0,4.4,,,3910.8,29510
+tp_alloc_route_11,tp_alloc,cts,2.2,0.0,9.2,,,4128.0,31118
+tp_alloc_route_11,tp_alloc,grt,-63.4,-499.7,7.8,0,,4180.2,31754
+tp_alloc_route_11,tp_alloc,drt,-44.4,,,,0,4180.2,31754
+tp_alloc_route_11,tp_alloc,eco,15.8,0.0,9.5,,0,4186.1,31808
+tp_top_route_6,tp_top,cts,2.7,0.0,9.7,,,2303.2,14494
+tp_top_route_6,tp_top,grt,0.6,0.0,9.6,0,,2311.7,14568
+tp_top_route_6,tp_top,drt,-3.8,,-0.6,,0,2311.7,14568
+tp_top_route_6,tp_top,eco,23.2,0.0,3.1,,0,2313.4,14591

@@ -178,6 +178,52 @@ proc slew_violating_nets {} {
   return $names
 }
 
+# A point halfway from the driver to a group along a right-angled path, on
+# whichever of the two paths keeps it off every macro and partition. On the
+# top, the straight line's midpoint of a net from the west strip to the
+# east column lay on the allocator, and legalization put its buffer beside
+# the far load, 170 um from the driver.
+proc split_point {driver_x driver_y x y} {
+  set blocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getBBox]
+    }
+  }
+  set half [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 2}]
+  set first_leg [list [expr {abs($x - $driver_x)}] [expr {abs($y - $driver_y)}]]
+  foreach order {xy yx} {
+    set along [expr {$order eq "xy" ? [lindex $first_leg 0] : [lindex $first_leg 1]}]
+    if {$order eq "xy"} {
+      if {$half <= $along} {
+        set point [list [expr {$driver_x + ($x > $driver_x ? $half : -$half)}] $driver_y]
+      } else {
+        set rest [expr {$half - $along}]
+        set point [list $x [expr {$driver_y + ($y > $driver_y ? $rest : -$rest)}]]
+      }
+    } else {
+      if {$half <= $along} {
+        set point [list $driver_x [expr {$driver_y + ($y > $driver_y ? $half : -$half)}]]
+      } else {
+        set rest [expr {$half - $along}]
+        set point [list [expr {$driver_x + ($x > $driver_x ? $rest : -$rest)}] $y]
+      }
+    }
+    lassign $point px py
+    set free 1
+    foreach box $blocks {
+      if {$px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      return $point
+    }
+  }
+  return [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]]
+}
+
 # Splits each such net: its loads are halved along the longer side of their
 # box until a group has at most eco_split_fanout of them, and each group
 # gets a buffer at its centre, or halfway to the driver where the centre
@@ -230,8 +276,7 @@ proc split_slew_nets {} {
       set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
       if {hypot($x - $driver_x, $y - $driver_y) > $eco_split_reach * $dbu} {
-        set x [expr {($x + $driver_x) / 2}]
-        set y [expr {($y + $driver_y) / 2}]
+        lassign [split_point $driver_x $driver_y $x $y] x y
       }
       set pins [lmap load $group {
         set iterm [lindex $load 0]
