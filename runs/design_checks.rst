@@ -295,3 +295,29 @@ slvt-share         pass     whole block 13.1%
 hold-buffers       pass     tp_top 9.85%, whole block 6.22%
 ir-sum             pass     tp_top 1.71% plus tp_alloc 1.00%, 2.70%
 ================== ======== ================================================================
+
+Results of the Second Closure Pass
+==================================
+
+``make design-checks NUM_CORES=4`` ran on the final databases of
+``tp_top_route_7``, ``tp_slice_tree_3`` and ``tp_alloc_route_11``, with the
+flow's extraction for the top because its sign-off run was still going;
+``make ir-sum`` ran again once that run's report existed. The results are
+given in the next table.
+
+================== ======== ================================================================
+Target             Result   Figure
+================== ======== ================================================================
+scan-shift         pass     50 items
+flat-timing        pass     81 items; SS setup +10.8 ps, FF hold +6.8 ps, u_alloc to top
+                            +37.4 ps at FF
+clock-tree         fail     clk skew 103.3 ps at SS (442.4 to 545.7 ps, latest the
+                            allocator's ``g_lane[2].u_lane.op_address[0]``); 85.3 ps at FF;
+                            tap spread 12.0 ps SS and 6.8 ps FF, insertion 545.7 ps pass
+clock-slew         pass     notes only
+floorplan-targets  pass     8 items
+slvt-share         pass     whole block 13.5%
+hold-buffers       pass     tp_top 8.68%, whole block 5.12%
+ir-sum             pass     tp_top 1.32% plus tp_alloc 0.99%, 2.31%
+================== ======== ================================================================
+

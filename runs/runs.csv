@@ -106,3 +106,8 @@ tp_top_route_6,tp_top,cts,2.7,0.0,9.7,,,2303.2,14494
 tp_top_route_6,tp_top,grt,0.6,0.0,9.6,0,,2311.7,14568
 tp_top_route_6,tp_top,drt,-3.8,,-0.6,,0,2311.7,14568
 tp_top_route_6,tp_top,eco,23.2,0.0,3.1,,0,2313.4,14591
+tp_top_route_7,tp_top,dpl,2.2,0.0,10.1,,,2047.4,13446
+tp_top_route_7,tp_top,cts,-0.1,-0.1,10.0,,,2270.4,14355
+tp_top_route_7,tp_top,grt,-1.0,-2.1,10.0,0,,2274.4,14381
+tp_top_route_7,tp_top,drt,-19.6,,,,0,2274.4,14381
+tp_top_route_7,tp_top,eco,13.5,0.0,6.8,,0,2275.1,14397

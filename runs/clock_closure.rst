@@ -1,0 +1,204 @@
+===========================================
+Second Closure Pass: Clock Balance and Slew
+===========================================
+
+.. sectnum::
+
+Cause
+=====
+
+The flat clock check of ``tp_top_route_5`` read 145.1 ps of skew at SS, from
+401.0 to 546.0 ps after the ``clk`` pin. The arrivals of every flop of that
+reading are summarized by group in the next table.
+
+==================== ======= ============= ============= =================
+Group                Flops   Earliest (ps) Median (ps)   Latest (ps)
+==================== ======= ============= ============= =================
+u_alloc              3,496   401.0         425.2         486.5
+u_slice_0            2,411   443.7         469.8         499.8
+u_slice_1, u_slice_3 2,411   455.1         481.1         511.1
+top stations         1,872   462.6         489.9         546.0
+top registers, APB   601     476.9         480 to 489    497.0
+==================== ======= ============= ============= =================
+
+Two causes stood out.
+
+- The allocator came 45 ps before the slices. Alone, with the constraints'
+  ``BUFx2`` on its ``clk`` pin, it read its earliest flop 271.9 ps after the
+  pin, and 228.4 ps after its tap in the flat reading, since its pin fed the
+  tree's root and the macro clock buffers directly. The slice's tree had been
+  matched to the allocator's figure with the same driver, which its own
+  delay buffers hid.
+- The latest stations were whole lanes below their clock gates
+  (``g_port[0].u_middle_out``, ``g_port[2].u_middle_in``, ``g_port[2]`` and
+  ``g_port[3].u_west``). At the tree stage's estimate the groups' means
+  spread over 62 ps in the centre region and 66 ps in the west, each group
+  within 2 ps, because the gates' own trees differ in depth.
+
+Changes
+=======
+
+The changes of this pass are listed in the next table, each with the commit
+that made it.
+
+=================================== ===================================================== ========
+Change                              What it does                                          Commit
+=================================== ===================================================== ========
+Common insertion target             both partitions bring their registers' mean to        4263cb9
+                                    275.2 ps (SS) and 160.4 ps (FF) after ``clk``; the
+                                    allocator's tree stage also stops above 70 ps of
+                                    skew on its estimate
+Partition ``clk`` driver            ``BUFx8`` in place of the data ports' ``BUFx2``       20f855a
+Group balance at the top            each region's leaf and clock-gate groups are delayed  4263cb9
+                                    to the region's latest group
+Region target                       each region's mean is brought to 275.2 ps after its   7f243f7
+                                    tap, the partitions' target
+H-tree rule                         minimum width and twice the spacing on M6 and M7      4263cb9
+Slew margin at the top              repair 15% below the slew and capacitance limits at   4263cb9
+                                    the tree, global route and ECO
+Net split in the ECO                nets over the slew limit on extracted parasitics are  50518fc
+                                    split into groups of at most 24 loads
+=================================== ===================================================== ========
+
+Partitions
+==========
+
+Both partitions were built again by make from synthesis (runs
+``tp_slice_tree_3`` at four threads and ``tp_alloc_route_11`` at six), with
+the ``clk`` pin modelled by a ``BUFx16f``. Sign-off's sdc check refused that
+driver (no port driver above drive 8), so the committed constraints model the
+pin by a ``BUFx8`` (``20f855a``), and both databases were signed off under
+those constraints. The stages' figures are given in the next table.
+
+============================ ================== ==================
+Figure                       tp_slice_tree_3    tp_alloc_route_11
+============================ ================== ==================
+Delay buffers ahead of tree  2                  1
+Mean arrival, SS and FF      266.5, 153.7 ps    272.4, 160.3 ps
+Skew on the estimate, SS     23.8 ps            51.2 ps
+Setup after global route     +0.2 ps            -63.4 ps
+Routed, before the ECO       -21.8 ps, 57 slew  -44.4 ps, 38 slew
+Nets split by the ECO        1 (101 loads)      2 (8 and 86 loads)
+Final setup, hold            +21.9, +9.2 ps     +15.8, +9.5 ps
+Sign-off                     PASS               PASS
+============================ ================== ==================
+
+The slice's first ECO round, before the split, read 57 slew pins on one
+``BUFx24`` driving the scan enable of 101 flops, of which repair saw 3, and
+20 remained; sign-off then failed ``electrical`` on 17 pins at 338.1 ps. The
+split took them to none.
+
+The clock-tree check on the signed-off partitions reads the spans in the
+next table (read late from each partition's ``clk`` pin).
+
+=========== ====================== ====================== ===========
+Partition   SS (ps)                FF (ps)                Skew SS
+=========== ====================== ====================== ===========
+tp_slice    270.7 to 315.9         158.8 to 191.6         45.2 ps
+tp_alloc    277.5 to 372.6         161.0 to 243.5         95.1 ps
+=========== ====================== ====================== ===========
+
+The allocator's skew on extracted parasitics, 95.1 ps, is nearly twice its
+estimate at the tree stage (51.2 ps) and above its share of 70 ps.
+
+Interim Top
+===========
+
+While the partitions were built, the top was built at five threads on the
+partitions' earlier views (``tp_slice_tree_2``, ``tp_alloc_route_10``), in
+``build/top6``, to judge the group balance, the H-tree rule and the slew
+margin (run ``tp_top_route_6``). The group balance is read from the tree
+stage's lines below, and the round then ended without a miss.
+
+.. code-block:: text
+
+   [INFO FLW-0260] group balance 0: region west   groups 262.3 to 423.2 ps at SS, mark 423.2 ps
+   [INFO FLW-0260] group balance 7: region west   groups 418.5 to 437.0 ps at SS, mark 423.2 ps
+   [INFO FLW-0220] routed tp_top: slow setup -3.84 ps, fast hold -0.65 ps, 8 slew
+   [INFO FLW-0223] after the round: no misses
+
+A first version of the balance took the latest group again at every step,
+and the mark rose by about 12 ps a step as groups just short of it went past.
+Sign-off of the interim top, with a configuration that pointed at the new
+partitions' GDS, found no marker of M6.W.3 on 155 windows and no slew miss,
+and asked for both pending rows to be removed. Its ``lvs``, ``power`` and
+``ir`` failures came from that configuration (the partitions' GDS did not
+match the views that the top was built on) and say nothing of the design.
+
+Top on the New Views
+====================
+
+The top was built by make at eight threads on the new views (run
+``tp_top_route_7``). Its stages are summarized in the next table.
+
+============ ============ ========== ======= =========================================
+Stage        Setup (ps)   Hold (ps)  Cells   Note
+============ ============ ========== ======= =========================================
+Placement    +2.2         +10.1      13,446
+Tree         -0.1         +10.0      14,355  regions 268.9 to 279.5 ps after their taps;
+                                             taps 11.8 ps (SS), 6.0 ps (FF) apart
+Global route -1.0         +10.0      14,381  no overflow
+Detailed     -19.6        n/a        14,381  0 markers, 23 minutes; extracted by the ECO
+ECO          +13.5        +6.8       14,397  63 cells to SLVT, 3 nets split, 1 slew pin
+============ ============ ========== ======= =========================================
+
+The round's split left one pin over the slew limit. The net runs 210 um from
+a repair buffer in the west strip to the east column across the allocator's
+band. The split put its buffer half-way along a right-angled path in the
+lower band channel, and legalization moved it 66 um to the far load, where
+its input reads 398.3 ps at SS. The first split, at the straight midpoint,
+had left two such pins.
+
+Flat Clock Check
+================
+
+The flat clock check on the final databases (``make design-checks``), with
+the flow's extraction of the top, reads the figures in the next table.
+
+================== =================== =================== =================
+Figure             tp_top_route_5      tp_top_route_7      Limit
+================== =================== =================== =================
+Skew at SS         145.1 ps            103.3 ps            100 ps
+Flops at SS        401.0 to 546.0 ps   442.4 to 545.7 ps
+Skew at FF         82.7 ps             85.3 ps             100 ps
+Tap spread SS, FF  12.5, 7.0 ps        12.0, 6.8 ps        15 ps
+Insertion at SS    546.0 ps            545.7 ps            600 ps
+================== =================== =================== =================
+
+A reading of every flop's arrival at SS, on the top's database of the
+first ECO round (whose second round changed no clock net, and read
+103.1 ps), gives the medians and tails below. The medians now lie within
+27 ps of one another: 471.3 ps in the
+allocator, 470.1 to 480.5 ps in the slices and 453.8 to 474.9 ps in the
+top's stations. The span is set at its late end by the allocator's own tail,
+55 flops after 530 ps (``lost_count``, ``op_address`` and ``wb_address`` of
+its lanes, latest ``g_lane[2].u_lane.op_address[0]``), and at its early end
+by the top's south strip (``u_regs.drop_count``, 442.7 ps). With those
+raised to the slices' earliest flop (445.5 ps) the skew would still be
+100.2 ps, so the miss stays with the allocator's tree, whose estimate at its
+tree stage read 51.2 ps against 95.1 ps extracted. Balancing the
+allocator's leaf and clock-gate groups as the top's are, and judging them
+on extracted parasitics, is the next step; it was not run.
+
+Sign-off
+========
+
+Whole sign-off runs of the three levels gave the verdicts below.
+
+=========== ================== ================================================================
+Level       Verdict            Figures
+=========== ================== ================================================================
+tp_slice    SIGNOFF PASS       setup +21.9 ps, hold +9.2 ps, 28 checks; the run before the
+                               ``BUFx8`` model failed only ``sdc`` (``clk`` driver above drive 8)
+tp_alloc    SIGNOFF PASS       setup +15.8 ps, hold +9.5 ps, 28 checks
+tp_top      SIGNOFF OPEN       28 checks pass, ``electrical`` open on its pending row: one pin,
+                               ``eco_split_011699/A`` at 398.3 ps (SS) against 320 ps; setup
+                               +10.8 ps, hold +6.8 ps, drop 1.32%, DRC clean on 155 of 775
+                               windows, LVS traced
+=========== ================== ================================================================
+
+The top's slew miss came through three rounds: one ``repair_design``
+round left six pins (``tp_top_route_5``), the 15% margin and a split at the
+straight midpoint left two, and the split along a right-angled path left
+one, whose buffer legalization moved out of the lower band channel. A
+repeater that stays in the channel is the next step; it was not run.

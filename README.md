@@ -11,9 +11,9 @@ level (`tp_top`), with 41 SRAM macros.
 ![Top level after routing](doc/images/tp_top_layout.png)
 
 The picture shows the routed top level with the partitions as their abstracts
-(run `tp_top_route_5`, drawn by the recipe of `make tp_top-layout-image`). The routed
-partitions are in `doc/images/tp_slice_routed.png` and
-`doc/images/tp_alloc_routed.png`.
+(run `tp_top_route_7`, drawn by `make tp_top-layout-image`). Pictures of
+the routed partitions from earlier runs, not redrawn for this pass, are in
+`doc/images/tp_slice_routed.png` and `doc/images/tp_alloc_routed.png`.
 
 ## Status
 
@@ -23,42 +23,40 @@ a whole `signoff run` in both modes at every corner:
 
 | Level | Run | Verdict | What fails |
 |---|---|---|---|
-| tp_alloc | `build/tp_alloc/signoff`, `tp_alloc_route_10` | **SIGNOFF PASS** | nothing |
-| tp_slice | `build/tp_slice/signoff`, `tp_slice_tree_2` | **SIGNOFF PASS** | nothing |
-| tp_top | `build/tp_top/signoff`, `tp_top_route_5` | FAIL | 10 DRC markers of M6.W.3 on the H-tree's wider M6; slew on 6 pins (worst 360.8 ps against 320 ps) |
+| tp_slice | `build/tp_slice/signoff`, `tp_slice_tree_3` | **SIGNOFF PASS** | nothing |
+| tp_alloc | `build/tp_alloc/signoff`, `tp_alloc_route_11` | **SIGNOFF PASS** | nothing |
+| tp_top | `build/tp_top/signoff`, `tp_top_route_7` | SIGNOFF OPEN | 28 checks pass; `electrical` open on its pending row, one pin at 398.3 ps against 320 ps |
 
-The top was rebuilt by make on the slice's new views with the new power
-grid, the reset tree on planned repeaters and a wider rule for the H-tree
-(`runs/tp_top_closure.rst`). Its static drop is 1.71% (was 4.82%), the
-power grid's two DRC classes are gone, the reset nets no longer miss their
-slew, `levels` passes, and the taps spread 11.4 ps at SS after routing (was
-23.6 ps). Two checks fail, each in `signoff/pending` with its figure: the
-H-tree rule's twice-minimum M6 width breaks M6.W.3 in 10 places, and six
-pins miss the slew limit after the ECO's one repair round. Sign-off's DRC ran
-on 155 of the top's 775 windows.
+In this pass both partitions were built again by make from synthesis with
+one clock insertion target, and the top on their new views with its
+registers balanced group by group, the H-tree rule at minimum width and the
+ECO's split of nets over the slew limit (`runs/clock_closure.rst`). The
+M6.W.3 markers of the H-tree are gone. Flat skew at the flops fell from
+145.1 ps to 103.3 ps at SS, against 100 ps, and is now set by the
+allocator's own tree.
 
 **RTL freeze is declared** (Chaudiere-TP Specification, section RTL Freeze):
 later RTL changes need a reason from a report, a review finding or a failing
 test.
 
-The slice was rebuilt by make from the committed scripts of `e60b21e` (its
-tree, routing and ECO stages) and signed off on that database. The top was rebuilt by make from the scripts of `f4eee14` in the build folder `build/topfix` and then moved to `build/tp_top`, so its stamps name the other folder and `make` in `build/` would build it again.
-The allocator's stages up to the detailed route were made with the scripts
-of `15db636` and those from the ECO on were started by hand
-(`runs/tp_alloc_route.rst`, section 8). The tree, routing, ECO and final
-scripts have changed since, so `make tp_alloc-final` builds the allocator
-again from its tree stage, and its result will differ (the ECO round now
-also reroutes its seven nets cut on their own pins). A rebuild of the
-allocator by make was started and stopped in its detailed route to leave the
-cores to the top. A clean `make signoff` from an empty `build/` has not been
-run end to end. `make ci` from a clean clone of `e5f4ff7`, with an empty
-home, passed its 7 targets.
+The partitions were built by make with the scripts of `50518fc`, while
+their constraints modelled the `clk` pin's driver by a `BUFx16f`. Sign-off
+takes no port driver above drive 8, so the committed constraints use a
+`BUFx8` (`20f855a`), and both partitions were signed off under those. The
+ECO script gained the split's right-angled placement later (`e84d8f2`). Both
+changes alter the partitions' stage inputs, so `make tp_slice-final` and
+`make tp_alloc-final` build them again from synthesis. The top was built by
+make from the scripts of `e84d8f2` on the partitions' views as they stood
+(`TOP_PARTITION_DEPS=`), and `make` builds it again only after the
+partitions. A clean `make signoff` from an empty `build/` has not been run
+end to end. `make ci` from a clean clone of `7f243f7`, with an empty home,
+passed its 7 targets in 15 minutes.
 
 Closed:
 
 - Specification, interfaces, floorplan plan and review tables in `doc/`
-  (findings R1 to R19, faults V1 and V2, and P1 to P9 from the review of the
-  closure plan).
+  (findings R1 to R19, faults V1 and V2, P1 to P9 from the review of the
+  closure plan and P10 to P14 from the review of the clock changes).
 - Reference model with 60 tests, and the top-level testbench with twelve runs,
   passing at every level, also from all-ones and random gate-level starts of
   the synthesized netlists (gatesim).
@@ -75,8 +73,20 @@ Closed:
   partitions' two chains each).
 - The slice's clock slew: the tree stage moves a leaf buffer that stands
   across a macro from its flops, and the flops across a macro from their
-  leaf, and matches the slice's mean register arrival to the allocator's
-  (`runs/tp_slice_tree.rst`). Worst clock slew 43.8 ps (was 88.8 ps at TT).
+  leaf (`runs/tp_slice_tree.rst`). Worst clock slew 43.8 ps in
+  `tp_slice_tree_2` (was 88.8 ps at TT), and sign-off's clocks check passes
+  in `tp_slice_tree_3`.
+- One clock insertion target for both partitions (275.2 ps at SS, 160.4 ps
+  at FF), the top's registers balanced by leaf and clock-gate group and
+  brought to the same target, so that the medians of every partition and
+  top region lie within 27 ps of one another in the flat reading
+  (`runs/clock_closure.rst`).
+- The H-tree rule at minimum width and twice the spacing: no M6.W.3 marker
+  in `tp_top_route_6` and `tp_top_route_7`, and taps 12.0 ps (SS) and
+  6.8 ps (FF) apart in the flat reading of `tp_top_route_7`.
+- Slew: the ECO splits every net that extraction reads over the limit, and
+  repair keeps 15% below it; the slice's scan-enable net (57 pins) and the
+  allocator's two nets were split, and both partitions pass `electrical`.
 - The top's power grid: straps of each rail every 5.4 um on M8 and M9, three
   M5 pairs in each central channel, stack arrays of at most eight rows, and
   no stack within 1.2 um of a partition's edge. The cause of the 4.82% drop
@@ -92,7 +102,9 @@ Closed:
 - Flat timing: port budgets count from the top's registers, as in the
   constraints, and the clk scan multicycle is proven in func on the final
   netlists (`runs/flat_hold.rst`). The slice's outputs to the top take 30 ps
-  of hold, from the measured clock arrivals.
+  of hold, from the measured clock arrivals. On the databases of this pass
+  flat setup is +10.8 ps at SS and hold +6.8 ps at FF, and every partition
+  pair passes (allocator to top +37.4 ps at FF).
 - Hand-off: `make handoff` gathers every level's views with a manifest and
   reads each back, `make flat-report` writes tap arrivals, insertion, skew
   and inter-partition hold per pair, and `doc/integration.rst` holds the
@@ -100,28 +112,31 @@ Closed:
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- tp_top (`tp_top_route_5`): 10 DRC markers of M6.W.3 on the H-tree's path
-  up the central channel, where its rule gives M6 twice the minimum width,
-  an even multiple that the deck refuses on M6's vertical pieces (a rule of
-  minimum width and twice the spacing is the fix, not yet run); slew on six
-  pins after the ECO's one round of repair, worst a BUFx2 driving one
-  allocator pin about 100 um away (360.8 ps against 320 ps).
-- Flat skew at the flops: 145.1 ps at SS against 100 ps, both ends among the
-  top's own registers (401.0 to 546.0 ps); 82.7 ps at FF passes. The top's
-  region trees are matched to the partitions at the taps, not at the
-  registers.
-- The allocator's own skew, 85.7 ps at SS read late, is above the region
-  share of 70 ps in the skew budget (floorplan document, Skew budget), and the
-  allocator has not been rebuilt with a skew limit.
+- tp_top (`tp_top_route_7`): one pin over the slew limit, the input of the
+  buffer that the ECO put on a 210 um net across the allocator's band, at
+  398.3 ps against 320 ps. Legalization moved the buffer from the lower band
+  channel to the far load. This is the only open item of the top's sign-off
+  run; a repeater that stays in the channel was not tried.
+- Flat skew at the flops: 103.3 ps at SS against 100 ps (442.4 to 545.7 ps);
+  85.3 ps at FF passes. The late end is the allocator's own tail, 55 flops
+  after 530 ps in its lanes (`lost_count`, `op_address`, `wb_address`), and its own skew is
+  95.1 ps at SS extracted against 51.2 ps on its tree stage's estimate. The
+  early end is the top's south strip, and raising it alone would leave
+  100.2 ps.
+- The partitions' databases were built before the last change to their
+  constraints and ECO script, so make builds them again; a clean
+  `make signoff` from an empty `build/` has not been run.
 - The H-tree's branch lengths are not drawn by script, and the taps are not
-  balanced again on extracted parasitics. With the wider rule the flat check
-  reads 12.5 ps (SS) and 7.0 ps (FF) after routing and passes; holding
-  pre-routed H-tree wires through routing failed (`runs/tp_top_htree.rst`).
+  balanced again on extracted parasitics. The flat check reads 12.0 ps (SS)
+  and 6.8 ps (FF) after routing in `tp_top_route_7` and passes, with 3 ps to
+  spare at SS; holding pre-routed H-tree wires through routing failed
+  (`runs/tp_top_htree.rst`).
 - The partitions' Liberty views leave out the 5% derates, because
   `write_timing_model` ignores them, and carry only the late clock-to-output
   arc. `make handoff` reads port checks up to 32.7 ps more optimistic at SS
-  than flat timing, against 10 ps. The top's repair derates the allocator's
-  early arcs further to cover the hold side.
+  than flat timing, against 10 ps (views of `tp_slice_freeze_3` and
+  `tp_alloc_route_10`; not run on this pass's views). The top's repair
+  derates the allocator's early arcs further to cover the hold side.
 - Coverage points not reached: the 32-bit count saturation (about 4 x 10^9
   events), the `fill_write` lines used only when `WAYS` is below 16, default
   arms of complete case statements, and an APB acknowledge that is still high
@@ -133,31 +148,33 @@ Open (each miss stands in `signoff/pending` with its figure):
 ## Targets and results
 
 Each target of the specification is compared with its measured figure in the
-next table.
+next table. The figures come from the databases of this pass, built from the
+commits named under Status, and from the sign-off runs and `make
+design-checks` of `e84d8f2`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, func, SS | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup slack tp_slice +22.7 ps (tp_slice_tree_2), tp_alloc +5.5 ps, tp_top +12.4 ps in the ECO stage, met in sign-off (tp_top_route_5); flat +5.5 ps | whole runs above |
-| Hold, FF | met | tp_slice +8.7 ps (tp_slice_tree_2), tp_alloc +6.1 ps, tp_top +3.0 ps (tp_top_route_5); flat +11.3 ps SS and +3.0 ps FF, `u_alloc` to top +11.3 ps FF | whole runs above, make design-checks |
+| Clock, func, SS | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup slack tp_slice +21.9 ps (tp_slice_tree_3), tp_alloc +15.8 ps (tp_alloc_route_11), tp_top +10.8 ps (tp_top_route_7), all in sign-off; flat +10.8 ps | whole runs above, make design-checks |
+| Hold, FF | met | tp_slice +9.2 ps, tp_alloc +9.5 ps, tp_top +6.8 ps in sign-off; flat +6.8 ps FF, `u_alloc` to top +37.4 ps FF | whole runs above, make design-checks |
 | Throughput | at least 8 lookups per cycle | 8.000 | bench run workload |
 | Latency, west to east register | at most 12 cycles | 9 cycles | specification, bench runs |
-| Tap spread | 15 ps at SS and FF | top's final stage 11.4 ps SS, 5.4 ps FF; flat 12.5 ps SS, 7.0 ps FF (tp_top_route_5) | build/tp_top/reports/final.clock.rpt, make design-checks |
-| Insertion, skew at flops | 600 ps, 100 ps | flat insertion 546.0 ps SS; skew 145.1 ps SS, 82.7 ps FF (tp_top_route_5) | make design-checks |
-| SLVT share | at most 25% of cells | tp_slice 13.3%, tp_alloc 15.9%, tp_top 6.7%, whole 13.1% | make design-checks |
-| Hold buffers | under 10% of cell area | tp_slice 7.43%, tp_alloc 2.17%, tp_top 9.85%, whole 6.22% | make design-checks |
-| Static IR drop | 3% (2% top, 1% each partition) | tp_slice 0.757% (tp_slice_tree_2), tp_alloc 0.997%, tp_top 1.71% (VDD, tp_top_route_5); summed 2.70% | whole runs above |
+| Tap spread | 15 ps at SS and FF | flat 12.0 ps SS, 6.8 ps FF (tp_top_route_7) | make design-checks |
+| Insertion, skew at flops | 600 ps, 100 ps | flat insertion 545.7 ps SS; skew **103.3 ps SS** (open), 85.3 ps FF (tp_top_route_7) | make design-checks |
+| SLVT share | at most 25% of cells | tp_slice 13.6%, tp_alloc 16.1%, tp_top 7.5%, whole 13.5% | make design-checks |
+| Hold buffers | under 10% of cell area | tp_slice 5.54%, tp_alloc 2.51%, tp_top 8.68%, whole 5.12% | make design-checks |
+| Static IR drop | 3% (2% top, 1% each partition) | tp_slice 0.73%, tp_alloc 0.99%, tp_top 1.32% (worst rails, runs above); summed 2.31% | whole runs above, make ir-sum |
 | Starting utilization | 52% slice, 54% allocator | 51.92%, 53.82% | make design-checks |
 | Outline aspect | height to width 1:1 to 1.25:1 | 1.250 (240.19 x 300.24 um) | floorplan |
 | Plain channels | at most 12 um | 8.62 to 10.79 um | make design-checks |
-| Cells | about 110,000, 41 macros | 73,300 at synthesis (tp_slice 9,082 x 4, tp_alloc 29,137, tp_top 7,830), 41 macros | whole runs above |
+| Cells | about 110,000, 41 macros | 73,300 at synthesis (tp_slice 9,082 x 4, tp_alloc 29,137, tp_top 7,825), 41 macros | whole runs above |
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model tests,
 the reset simulation, sign-off's design, bench, mutant and coverage checks at
 every level, the slice from RTL through global placement with the floorplan
-and flow checks, and sign-off's early checks on every level. It took 13
-minutes on 15 cores from a clean clone.
+and flow checks, and sign-off's early checks on every level. It took 15
+minutes on 15 cores from a clean clone of `7f243f7`.
 
 Other targets:
 
