@@ -202,3 +202,68 @@ round left six pins (``tp_top_route_5``), the 15% margin and a split at the
 straight midpoint left two, and the split along a right-angled path left
 one, whose buffer legalization moved out of the lower band channel. A
 repeater that stays in the channel is the next step; it was not run.
+
+Flat Report
+===========
+
+``make flat-report`` at ``edb8809`` read every level's final netlist with
+sign-off's extracted parasitics (the top's of its run above). Its tap,
+insertion and skew tables and the hold between parties at FF are quoted
+below. Every pair passes hold at both corners; the one miss of its 48 items
+is the skew at SS.
+
+.. code-block:: text
+
+   ================  =======  =======  ======================
+   Tap               SS (ps)  FF (ps)  Buffer
+   ================  =======  =======  ======================
+   u_slice_0/clk     176.2    120.3    clock_u_slice_0_cell/Y
+   u_slice_1/clk     185.9    120.6    clock_u_slice_1_cell/Y
+   u_slice_2/clk     175.8    119.9    clock_u_slice_2_cell/Y
+   u_slice_3/clk     182.0    118.5    clock_u_slice_3_cell/Y
+   u_alloc/clk       174.2    118.1    clock_u_alloc_cell/Y
+   clock_tap_centre  186.2    120.4    clock_centre/Y
+   clock_tap_west    179.6    123.6    clock_west/Y
+   clock_tap_east    174.9    120.1    clock_east/Y
+   clock_tap_south   180.9    124.8    clock_south/Y
+   spread            12.0     6.7      limit 15
+   ================  =======  =======  ======================
+
+   2. Insertion and skew at the flops
+
+   Clock arrival at every flop's clock pin from the chip's pin, memories and clock gates left out, in ps.
+
+   ======  =====  =====  ========  =========  =====  ==================================================
+   Corner  Clock  Flops  Earliest  Insertion  Skew   Latest flop
+   ======  =====  =====  ========  =========  =====  ==================================================
+   SS      clk    15612  442.4     545.7      103.3  u_alloc/g_lane[2].u_lane.op_address[0]$_DFF_P_/CLK
+   SS      pclk   90     109.1     117.8      8.7    u_apb_pclk.request_wdata[1]$_SDFFE_PN0P_/CLK
+   FF      clk    15612  275.9     361.2      85.3   u_alloc/g_lane[2].u_lane.op_address[0]$_DFF_P_/CLK
+   FF      pclk   90     58.0      65.1       7.1    u_apb_pclk.request_wdata[1]$_SDFFE_PN0P_/CLK
+   ======  =====  =====  ========  =========  =====  ==================================================
+
+.. code-block:: text
+
+   ======  ====================  =========  =======  ==========  ======================================================
+   Corner  Launch -> capture     Endpoints  Below 0  Worst (ps)  Worst endpoint
+   ======  ====================  =========  =======  ==========  ======================================================
+   FF      top -> u_alloc        101        0        39.3        u_alloc/quota_credit_q$_SDFF_PN0_/D
+   FF      top -> u_slice_0      116        0        58.8        u_slice_0/s1_payload[0][1]$_DFF_P_/D
+   FF      top -> u_slice_1      116        0        63.2        u_slice_1/s1_payload[0][8]$_DFF_P_/D
+   FF      top -> u_slice_2      116        0        55.6        u_slice_2/s1_payload[0][8]$_DFF_P_/D
+   FF      top -> u_slice_3      116        0        84.7        u_slice_3/s1_valid[0]$_SDFF_PN0_/D
+   FF      u_alloc -> port       2          0        280.5       scan_out[9]
+   FF      u_alloc -> top        169        0        37.4        u_quota.entry_data[117]$_SDFFE_PN0P_/D
+   FF      u_slice_0 -> port     2          0        294.7       scan_out[0]
+   FF      u_slice_0 -> top      127        0        39.0        g_port[0].u_middle_out.g_lane[0].lower_q[2]$_DFF_P_/D
+   FF      u_slice_0 -> u_alloc  18         0        82.2        u_alloc/event_q[7]$_SDFF_PN0_/D
+   FF      u_slice_1 -> port     2          0        218.6       scan_out[3]
+   FF      u_slice_1 -> top      127        0        50.2        g_port[1].u_middle_out.g_lane[0].lower_q[53]$_DFF_P_/D
+   FF      u_slice_1 -> u_alloc  18         0        97.3        u_alloc/event_q[35]$_SDFF_PN0_/D
+   FF      u_slice_2 -> port     2          0        350.7       scan_out[4]
+   FF      u_slice_2 -> top      127        0        52.0        g_port[2].u_middle_out.g_lane[0].lower_q[14]$_DFF_P_/D
+   FF      u_slice_2 -> u_alloc  18         0        108.1       u_alloc/event_q[46]$_SDFF_PN0_/D
+   FF      u_slice_3 -> port     2          0        295.2       scan_out[6]
+   FF      u_slice_3 -> top      127        0        57.8        g_port[3].u_middle_out.g_lane[0].lower_q[14]$_DFF_P_/D
+   FF      u_slice_3 -> u_alloc  18         0        85.2        u_alloc/event_q[57]$_SDFF_PN0_/D
+   ======  ====================  =========  =======  ==========  ======================================================
