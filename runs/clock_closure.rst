@@ -177,10 +177,9 @@ by the top's south strip (``u_regs.drop_count``, 442.7 ps). With those
 raised to the slices' earliest flop (445.5 ps) the skew would still be
 100.2 ps, so the miss stays with the allocator's tree, whose estimate at its
 tree stage read 51.2 ps against 95.1 ps extracted. On the allocator's own
-extraction its 41 latest flops, 364.2 to 372.6 ps after its pin, all hang on
-leaves 14, 15, 16 and 147 below one branch buffer,
-``clkbuf_4_4__f_clk_regs`` (a BUFx12f), whose net reaches those leaves'
-inputs at 81 ps of slew. Splitting or upsizing that branch on the routed
+extraction its 41 latest flops, 359.3 to 372.6 ps after its pin, all hang on
+six leaves below one branch buffer, ``clkbuf_4_4__f_clk_regs`` (a BUFx12f),
+whose net reaches those leaves' inputs at 60 to 82 ps of slew. Splitting or upsizing that branch on the routed
 allocator, or balancing the allocator's leaf and clock-gate groups as the
 top's are and judging them on extracted parasitics, is the next step; it
 was not run.
