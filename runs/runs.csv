@@ -111,3 +111,6 @@ tp_top_route_7,tp_top,cts,-0.1,-0.1,10.0,,,2270.4,14355
 tp_top_route_7,tp_top,grt,-1.0,-2.1,10.0,0,,2274.4,14381
 tp_top_route_7,tp_top,drt,-19.6,,,,0,2274.4,14381
 tp_top_route_7,tp_top,eco,13.5,0.0,6.8,,0,2275.1,14397
+tp_slice_tree_3,tp_slice,final,21.9,0.0,9.2,,0,1695.2,10950
+tp_alloc_route_11,tp_alloc,final,15.8,0.0,9.5,,0,4186.1,31808
+tp_top_route_7,tp_top,final,13.5,0.0,6.8,,0,2275.1,14397
