@@ -133,10 +133,11 @@ Open (each miss stands in `signoff/pending` with its figure):
   (`runs/tp_top_htree.rst`).
 - The partitions' Liberty views leave out the 5% derates, because
   `write_timing_model` ignores them, and carry only the late clock-to-output
-  arc. `make handoff` reads port checks up to 32.7 ps more optimistic at SS
-  than flat timing, against 10 ps (views of `tp_slice_freeze_3` and
-  `tp_alloc_route_10`; not run on this pass's views). The top's repair
-  derates the allocator's early arcs further to cover the hold side.
+  arc. `make handoff` reads port checks up to 36.3 ps (allocator) and
+  28.9 ps (slice) more optimistic at SS than flat timing, against 10 ps, on
+  this pass's views, and the slice's view stamps fail because its views were
+  written before the `BUFx8` clock model. The top's repair derates the
+  allocator's early arcs further to cover the hold side.
 - Coverage points not reached: the 32-bit count saturation (about 4 x 10^9
   events), the `fill_write` lines used only when `WAYS` is below 16, default
   arms of complete case statements, and an APB acknowledge that is still high
