@@ -360,15 +360,16 @@ compare the slack of each port's setup and hold check and of each output's
 late and early arc. The clock pin has no driving cell on either side, because
 the views are written without one and the top drives that pin from an H-tree
 buffer. A difference above 10 ps fails. The results on the views of the final
-databases are given in the next table (``make handoff``).
+databases of ``tp_slice_tree_3`` and ``tp_alloc_route_11`` are given in the
+next table (``make handoff`` at ``33a196a``).
 
 =========== ======= ================ ============== ==================================
 Partition   Corner  Port figures     Over 10 ps     Largest difference
 =========== ======= ================ ============== ==================================
-tp_slice    SS      530              383            +27.6 ps, setup of rec_in[35]
-tp_slice    FF      530              120            +13.8 ps, setup of rec_in[35]
-tp_alloc    SS      486              403            +32.7 ps, setup of cfg_epoch_cycles[13]
-tp_alloc    FF      486              220            +16.0 ps, setup of cfg_epoch_cycles[13]
+tp_slice    SS      530              385            +28.9 ps, setup of rec_in[41]
+tp_slice    FF      530              135            +14.8 ps, setup of rec_in[41]
+tp_alloc    SS      486              413            +36.3 ps, setup of cfg_pages_per_way[5]
+tp_alloc    FF      486              307            +17.6 ps, setup of evt_7[5]
 =========== ======= ================ ============== ==================================
 
 All differences above the limit are in the view's favour, and all late arcs
@@ -380,7 +381,9 @@ netlist's, which is the size of the 5% OCV on the partition's own clock tree
 (240 to 300 ps at SS) that a single check value cannot follow. A chip or top
 that reads the partitions as these views therefore sees up to 33 ps more
 slack than the flat netlist has, and must be timed flat until the views are
-written again.
+written again. The figures of the paragraph above were read on the earlier
+views of ``tp_slice_freeze_3`` and ``tp_alloc_route_10``, whose largest
+differences were 27.6 and 32.7 ps at SS.
 
 Each check of ``make handoff`` was shown to fail on a bad input with ``make
 handoff-fault``, which reads a copy of a delivered view with one fault made by
