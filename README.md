@@ -49,7 +49,7 @@ changes alter the partitions' stage inputs, so `make tp_slice-final` and
 make from the scripts of `e84d8f2` on the partitions' views as they stood
 (`TOP_PARTITION_DEPS=`), and `make` builds it again only after the
 partitions. A clean `make signoff` from an empty `build/` has not been run
-end to end. `make ci` from a clean clone of `7f243f7`, with an empty home,
+end to end. `make ci` from a clean clone of `755ffa9`, with an empty home,
 passed its 7 targets in 15 minutes.
 
 Closed:
@@ -175,7 +175,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model tests,
 the reset simulation, sign-off's design, bench, mutant and coverage checks at
 every level, the slice from RTL through global placement with the floorplan
 and flow checks, and sign-off's early checks on every level. It took 15
-minutes on 15 cores from a clean clone of `7f243f7`.
+minutes on 15 cores from a clean clone of `755ffa9`.
 
 Other targets:
 
