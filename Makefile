@@ -112,11 +112,13 @@ SIGNOFF_FLAGS  ?=
 signoff:
 	$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_STEPS)
 
+# The two partitions build side by side (6 and 4 threads), and the top
+# (8 threads) follows their views
 signoff-build:
-	$(MAKE) --no-print-directory -k $(SIGNOFF_BUILD)
+	$(MAKE) --no-print-directory -k -j2 $(SIGNOFF_BUILD)
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(subst {level},$*,$(SIGNOFF_OUT))
+	$(SIGNOFF) run signoff/$*.toml -j $(call level_cores,$*) $(SIGNOFF_FLAGS) --out $(subst {level},$*,$(SIGNOFF_OUT))
 
 signoff-checks:
 	$(MAKE) --no-print-directory design-checks

@@ -8,6 +8,13 @@
 FLOW_HOME      ?= /opt/orfs/flow
 OPENROAD_EXE   ?= openroad
 NUM_CORES      ?= 4
+
+# Threads of each level's OpenROAD runs. A run repeats exactly only at the
+# same count, so each level's count is fixed here; NUM_CORES serves the rest.
+CORES_tp_slice ?= 4
+CORES_tp_alloc ?= 6
+CORES_tp_top   ?= 8
+level_cores     = $(or $(CORES_$(1)),$(NUM_CORES))
 FLOW_DIR       := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR    := $(abspath $(FLOW_DIR)/..)
 
@@ -38,7 +45,7 @@ level_rtl = $(sort $(wildcard rtl/$(1)*.sv)) rtl/tp_regfile_128x64.sv \
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
        WORK_HOME=$(PROJECT_DIR)/$(BUILD_ROOT)/$(1)/orfs \
-       FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+       FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(call level_cores,$(1)) \
        DONT_USE_CELLS='$(DONT_USE_CELLS)' \
        $(if $(SYNTH_ARGS),SYNTH_ARGS='$(SYNTH_ARGS)') \
        $(if $(ABC_AREA),ABC_AREA=$(ABC_AREA)) \
@@ -77,7 +84,7 @@ $(1)-$(2): $(4)
 	@mkdir -p $(BUILD_ROOT)/$(1)/logs $(BUILD_ROOT)/$(1)/reports
 	@if ! $(STAMP) check $(BUILD_ROOT)/$(1)/$(call stage_file,$(3)).odb "$(call stage_inputs,$(1),$(2),$(3))"; then \
 	  LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
-	    $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(NUM_CORES) \
+	    $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(call level_cores,$(1)) \
 	    -log $(BUILD_ROOT)/$(1)/logs/$(call stage_file,$(3)).log flow/scripts/$(2).tcl && \
 	  $(STAMP) write $(BUILD_ROOT)/$(1)/$(call stage_file,$(3)).odb "$(call stage_inputs,$(1),$(2),$(3))"; \
 	fi
@@ -141,7 +148,7 @@ endef
 level_run = LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) FLOW_HOME=$(FLOW_HOME) \
             DONT_USE_CELLS='$(DONT_USE_CELLS)' CHECK_STAGE=$(2) \
             $(if $(filter-out flow,$(3)),SIGNOFF_MODE=$(3)) \
-            $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(NUM_CORES) \
+            $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(call level_cores,$(1)) \
             -log $(BUILD_ROOT)/$(1)/logs/$(4).log
 
 check_rules = $(foreach mode,flow func shift,$(call level_run,$(1),$(2),$(mode),check_flow_$(2)_$(mode)) scripts/check_flow.tcl$(newline)	)$(call level_run,$(1),$(2),flow,check_floorplan_$(2)) scripts/check_floorplan.tcl
@@ -167,7 +174,7 @@ $(BUILD_ROOT)/$(1)/views/$(1)$(if $(filter lef,$(2)),.lef,_$(2).lib): $(1)-final
 	  ABSTRACT_DESIGN=$(1) ABSTRACT_VIEW=$(2) ABSTRACT_OUT=$(BUILD_ROOT)/$(1)/views \
 	  ABSTRACT_ODB=$(BUILD_ROOT)/$(1)/final.odb ABSTRACT_SPEF=$(BUILD_ROOT)/$(1)/final.spef \
 	  ABSTRACT_CLOCK_TREE_BUILT=1 ABSTRACT_SDC=constraints/$(1).sdc FLOW_HOME=$(FLOW_HOME) \
-	    $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(NUM_CORES) \
+	    $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(call level_cores,$(1)) \
 	    -log $(BUILD_ROOT)/$(1)/logs/view_$(2).log flow/scripts/abstract.tcl && \
 	  $(STAMP) write $$@ "$(call view_inputs,$(1))"; \
 	fi
@@ -186,7 +193,7 @@ $(1)-gds: $(1)-final
 $(1)-views: $(foreach view,$(PARTITION_VIEWS),$(BUILD_ROOT)/$(1)/views/$(1)$(if $(filter lef,$(view)),.lef,_$(view).lib))
 
 $(1)-signoff: $(1)-gds macro-libs
-	signoff run signoff/$(1).toml -j $(NUM_CORES) --out $(BUILD_ROOT)/$(1)/signoff
+	signoff run signoff/$(1).toml -j $(call level_cores,$(1)) --out $(BUILD_ROOT)/$(1)/signoff
 
 # A palette of 32 colours keeps the committed picture small
 $(1)-layout-image: $(1)-final

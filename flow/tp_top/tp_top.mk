@@ -41,7 +41,7 @@ TOP_HOOKS      := flow/tp_top/hooks.tcl flow/tp_top/htree.tcl
 TOP_RTL        := $(sort $(wildcard rtl/*.sv))
 
 top_run = LEVEL=tp_top BUILD_DIR=$(TOP_DIR) FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
-          $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(NUM_CORES)
+          $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(CORES_tp_top)
 
 # ----------------------------------------------------------------------------
 # Synthesis (ORFS), partitions as black boxes
@@ -80,7 +80,7 @@ $(call view_file,$(1),$(2)): $(if $(TOP_PARTITION_DEPS),$(1)-$(call partition_st
 	  ABSTRACT_DESIGN=$(1) ABSTRACT_VIEW=$(2) ABSTRACT_OUT=$(VIEW_DIR) \
 	  ABSTRACT_ODB=$(call partition_odb,$(1)) ABSTRACT_SDC=constraints/$(1).sdc FLOW_HOME=$(FLOW_HOME) \
 	  $(if $(call partition_has_tree,$(1)),ABSTRACT_CLOCK_TREE_BUILT=1) \
-	    $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(NUM_CORES) \
+	    $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(CORES_tp_top) \
 	    -log $(TOP_DIR)/logs/view_$(1)_$(2).log flow/scripts/abstract.tcl && \
 	  $(STAMP) write $$@ "$(call partition_odb,$(1)) $(call level_sdc,$(1)) flow/scripts/abstract.tcl"; \
 	fi
@@ -162,7 +162,7 @@ $(call handoff_file,$(1)): tp_top-final
 	  ABSTRACT_ODB=$(TOP_DIR)/final.odb ABSTRACT_SPEF=$(TOP_DIR)/final.spef \
 	  ABSTRACT_PARTITION_VIEWS=$(VIEW_DIR) ABSTRACT_CLOCK_TREE_BUILT=1 \
 	  ABSTRACT_SDC=constraints/tp_top.sdc FLOW_HOME=$(FLOW_HOME) \
-	    $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(NUM_CORES) \
+	    $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(CORES_tp_top) \
 	    -log $(TOP_DIR)/logs/handoff_$(1).log flow/scripts/abstract.tcl && \
 	  $(STAMP) write $$@ "$(handoff_inputs)"; \
 	fi
@@ -181,7 +181,7 @@ tp_top-bumps: tp_top-pdn
 	  -log $(TOP_DIR)/logs/bump_sources.log flow/tp_top/bump_sources.tcl
 
 tp_top-signoff: tp_top-gds macro-libs
-	signoff run signoff/tp_top.toml -j $(NUM_CORES) --out $(TOP_DIR)/signoff
+	signoff run signoff/tp_top.toml -j $(CORES_tp_top) --out $(TOP_DIR)/signoff
 
 # ----------------------------------------------------------------------------
 # Picture and early sign-off
