@@ -10,10 +10,10 @@ Findings
 The architecture of the tier partitioner was reviewed against the requirements
 before design work began. The review worked concrete cases through the plan
 step by step and reports only faults that it could show with a failing case.
-Every fix below is now part of the Chaudiere-TP Specification, of its floorplan
-and clocking plan or of the sign-off setup, and none relaxes a target. A serious finding
-breaks the function or misses a target. A minor one degrades a result, a count
-or a budget figure without breaking the function.
+Every fix below is now part of the Chaudiere-TP Specification, of its
+floorplan and clocking plan or of the sign-off setup, and none relaxes a
+target. A serious finding breaks the function or misses a target. A minor one
+degrades a result, a count or a budget figure without breaking the function.
 
 The findings are listed in the next table. A bench run is a run of the
 top-level testbench, and the other entries name the reference model, a sign-off
@@ -128,6 +128,20 @@ R19 The slice's macro pairs faced each other   serious  The two macros of a pair
                                                         slice's macros back to back.
 === ========================================== ======== ========================================== ==============================
 
+What Was Checked
+================
+
+The review behind findings R1 to R17 read the requirements, the architecture
+plan and the kit's views of the two memory macros (LEF and Liberty). It
+recomputed the plan's areas, pin counts, timing and hold budgets, the clock
+and power plans and the design's own hazards by hand. Nothing was run, neither
+synthesis, flow nor simulation, so every figure in those findings is a hand
+estimate. Findings R18 and R19 came later from placed databases and give the
+figures of their runs.
+
+A later change to the architecture gets the same review, and its findings are
+listed in a table of their own.
+
 Faults Found in Verification
 ============================
 
@@ -168,20 +182,23 @@ P1  The skew budget left out the top's own     serious  The budget counts the to
     registers, which came 26 to 59 ps after             regions whose mean must match the          skew at SS and FF on the final
     every partition's mean at SS and set the            partitions'                                databases
     flat skew (119.7 ps)
-P2  The allocator's own skew (85.7 ps at SS)   serious  Open. The allocator takes the region       own check clock-tree; pending
-    plus a 15 ps tap spread is over 100 ps              share at its next rebuild                  row clk-skew
+P2  The allocator's own skew (85.7 ps at SS)   serious  Open. The allocator was rebuilt on the     own check clock-tree; pending
+    plus a 15 ps tap spread is over 100 ps              common target (tp_alloc_route_11), and its row clk-skew
+                                                        own skew reads 95.1 ps at SS extracted,
+                                                        still over the 70 ps share
 P3  The skew table took 5% OCV of one end,     minor    OCV left out of the skew, which reads      none, arithmetic of the plan
     which fits neither the skew (both ends              both ends late, and kept at both ends in
     late) nor a path (both ends)                        the hold budgets
 P4  Matched means do not keep a region's       minor    The plan says the flat check decides,      own check clock-tree
     flops inside another's span when its                not the targets
     spread is lopsided (up to 112 ps)
-P5  The 15 ps tap spread is assumed, but the   serious  H-tree wires fixed before routing and      own check clock-tree; pending
-    routed top read 27.7 ps (SS)                        taps balanced on extracted parasitics      row tap-spread
-P6  The hold budgets were derived before the   minor    Budgets to be derived again from the       own check flat-timing, hold at
-    slice's tree moved 24 to 33 ps later; the           rebuilt levels; the top repairs paths      SS and FF
-    quota budget has no margin (-4.9 ps)                from the allocator with a stronger early
-                                                        derate
+P5  The 15 ps tap spread is assumed, but the   serious  Minimum-width H-tree rule with twice the   own check clock-tree, spread
+    routed top read 27.7 ps (SS)                        spacing, branch buffers sized at both      12.0 ps SS in tp_top_route_7
+                                                        corners (P14)
+P6  The hold budgets were derived before the   minor    Open. The budget table of the floorplan    own check flat-timing, hold at
+    slice's tree moved 24 to 33 ps later, and           still rests on the first-pass databases.   SS and FF
+    the quota budget has no margin (-4.9 ps)            The top repairs paths from the allocator
+                                                        with a stronger early derate
 P7  The setup split gave the launching         minor    Text corrected to 370, 200 and 400 ps      own check flat-timing, setup
     partition 400 ps, while a 600 ps output
     delay leaves it 370 ps
@@ -199,18 +216,6 @@ the slice's own drop added to the top's at a slice entry, the corner of the
 drop check, the kit's via rules at the stacks, scan shift between levels,
 hold at SS against FF, insertion under 600 ps and the reset of the mirrored
 slices.
-
-What Was Checked
-================
-
-The review read the requirements, the architecture plan and the kit's views of
-the two memory macros (LEF and Liberty). It recomputed the plan's areas, pin
-counts, timing and hold budgets, the clock and power plans and the design's own
-hazards by hand. Nothing was run, neither synthesis, flow nor simulation, so
-every figure in the table is a hand estimate.
-
-A later change to the architecture gets the same review, and its findings are
-added to this table.
 
 Review of the Clock Changes
 ===========================

@@ -32,17 +32,21 @@ being a scan flop (SDFHx1, 0.365 um\ :sup:`2`) and the rest averaging
 16.72 x 42.0 um (702.2 um\ :sup:`2`) for ``fakeram_256x64``. The resulting
 areas are given in the next table.
 
-============ ======== ============ ============ =========== ============== ============== ===========
-Partition    Cells    Cell area    Macro area   Target      Core needed    Outline        Start
-                      (um2)        (um2)        utiliz.     (um2)          (um)           utiliz.
-============ ======== ============ ============ =========== ============== ============== ===========
-tp_slice     20,000   2,400        2,247        52%         8,937          95 x 95        51.5%
-tp_alloc     29,146   3,610.8      2,949.4      54%         12,149         150.0 x 81.3   53.8%
-============ ======== ============ ============ =========== ============== ============== ===========
+================== ======== ============ ============ =========== ============== ============== ===========
+Partition          Cells    Cell area    Macro area   Target      Core needed    Outline        Start
+                            (um2)        (um2)        utiliz.     (um2)          (um)           utiliz.
+================== ======== ============ ============ =========== ============== ============== ===========
+tp_slice, plan     20,000   2,400        2,247        52%         8,937          95 x 95        51.5%
+tp_alloc_synth_2   29,146   3,610.8      2,949.4      54%         12,149         150.0 x 81.3   53.8%
+================== ======== ============ ============ =========== ============== ============== ===========
 
-A slice needs a square of 94.5 um, rounded to 95 um. The allocator's row is
-taken from its synthesized netlist, and its outline column gives the core,
-which a 1.08 um margin surrounds (152.17 x 83.43 um).
+The slice's row is the plan from the estimate, which needs a square of
+94.5 um, rounded to 95 um. The synthesized slice is far smaller (9,082 cells
+in ``tp_slice_tree_3``), so its placed outline is the one of section Die. The
+allocator's row is taken from its synthesized netlist of run
+``tp_alloc_synth_2``, and its outline column gives the core, which a 1.08 um
+margin surrounds (152.17 x 83.43 um). The rebuild of ``tp_alloc_route_11``
+synthesized 29,137 cells.
 
 The allocator's width is set by its row of macros. The four counter pairs
 stand in one row across the middle of the band, two halos (4 um) apart, which
@@ -130,23 +134,29 @@ outline is sketched below, not to scale.
 Pins
 ----
 
-The top's pins lie on the edges named by the requirements, grouped beside the
-partition that uses them, as given in the next table.
+The top's pins lie on the edges named by the requirements. The record pins
+are held to the edge beside the row of the slices that take them and the
+quota pins to the edge beside the band, while the pin placer spreads the
+south pins over the whole south edge and ``clk`` is placed at its middle.
+The pins of the final database of ``tp_top_route_7`` are given in the next
+table. The placer packs each group at its minimum spacing from one end of its
+range (112 pins of a record input in 10.6 um).
 
-============================ ======== ============================ =========== ============
-Ports                        Count    Edge and span (um)           Pitch (um)  Layers
-============================ ======== ============================ =========== ============
-rec_in_p0, rec_in_p2         224      west, y 213.3 to 298.6       0.38        M4, M6
-rec_in_p1, rec_in_p3         224      west, y 27.3 to 112.6        0.38        M4, M6
-rec_out_p0, rec_out_p2       244      east, y 213.3 to 298.6       0.35        M4, M6
-rec_out_p1, rec_out_p3       244      east, y 27.3 to 112.6        0.35        M4, M6
-quota_valid, quota_data,     34       east, y 121.3 to 204.7       2.45        M4, M6
+============================ ======== ============================ ======
+Ports                        Count    Edge and span (um)           Layer
+============================ ======== ============================ ======
+rec_in_p0, rec_in_p2         224      west, y 213.3 to 234.7       M4
+rec_in_p1, rec_in_p3         224      west, y 91.2 to 112.6        M4
+rec_out_p0, rec_out_p2       244      east, y 213.3 to 236.7       M4
+rec_out_p1, rec_out_p3       244      east, y 89.3 to 112.6        M4
+quota_valid, quota_data,     34       east, y 148.5 to 151.7       M4
 quota_ready
-APB and pclk, presetn        87       south, west of x = 120.1     1.38        M5, M7
-clk, rst_n                   2        south, at x = 120.1          n/a         M7
-scan_en, test_mode, scan_in, 26       south, east of x = 120.1     4.6         M5, M7
+APB and pclk, presetn        87       south, x 117.2 to 126.1      M5
+clk                          1        south, at x = 120.1          M5
+rst_n                        1        south, at x = 125.3          M5
+scan_en, test_mode, scan_in, 26       south, x 2.0 to 157.5        M5
 scan_out
-============================ ======== ============================ =========== ============
+============================ ======== ============================ ======
 
 A port's records enter beside the row of its slice, so port 2 enters beside
 ``u_slice_0`` and crosses it to ``u_slice_2``. Each slice has its record pins on
@@ -190,21 +200,23 @@ halo.
 
 The allocator's traffic sets this arrangement. Each of the eight lanes
 exchanges 192 bits with the curve-point datapath (its 64-bit count out, the
-decayed and incremented counts back), which is twenty times its event
-traffic. Over a macro only M5 is open, and it is vertical, so a cell that the
-placer puts beside a macro's back reaches the pins in that macro's channel
-only across the macro, where the router has no horizontal track. With the
-pairs at the north and south edges, in a 225 x 54 um band or round a central
-corridor in a 150 x 81 um band, the global route overflowed by 46,000 to
-58,000, most of it over the macros. In one row, every lane's logic stands at
-a channel mouth, the curve-point datapath lies in the strips between them,
-and the global route has no overflow.
+decayed and incremented counts back), which is twenty times its event traffic.
+Over a macro only M5 is open, and it is vertical, so a cell that the placer
+puts beside a macro's back reaches the pins in that macro's channel only
+across the macro, where the router has no horizontal track. With the pairs at
+the north and south edges, in a 225 x 54 um band or round a central corridor
+in a 150 x 81 um band, the global route overflowed by 46,000 to 58,000 (runs
+``tp_alloc_place_9`` to ``tp_alloc_place_11`` and ``tp_alloc_place_13``), most
+of it over the macros. In one row, every lane's logic stands at a channel
+mouth, the curve-point datapath lies in the strips between them, and the
+global route has no overflow.
 
 The strips carry most of the allocator's wiring, much of it along the band.
 The allocator's global route therefore holds back only 15% of M2 and M3 and
-5% of M4 and M5. With 25% on M2 and M3 the router still reached no overflow,
-but took 182 nets more than 10 um out of their way, some of them from the
-south strip over the north strip and back.
+5% of M4 and M5 (from run ``tp_alloc_route_3``). With 25% on M2 and M3
+(run ``tp_alloc_route_2``) the router still reached no overflow, but took 182
+nets more than 10 um out of their way, some of them from the south strip over
+the north strip and back.
 
 Clock Tree
 ==========
@@ -243,19 +255,21 @@ South strip     120.1, 14.2     lower      APB bridge, registers, reset
 
 The middle stations in the central channels have a tap of their own, since
 they lie 100 um from either station column. Its buffer stands halfway up the
-southern central channel, so that its branch has a wire like the others. The buffers are named by their
-place in the tree: ``clock_root``, ``clock_junction_lower`` and
-``clock_junction_upper``, then ``clock_branch_TAP`` and ``clock_TAP`` for each
-tap (``clock_PARTITION_cell`` in the final netlist, since a partition's tap
-buffer would otherwise share its net's name). A partition's tap net is ``clock_PARTITION`` (for example
+southern central channel, so that its branch has a wire like the others. The
+buffers are named by their place in the tree: ``clock_root``,
+``clock_junction_lower`` and ``clock_junction_upper``, then
+``clock_branch_TAP`` and ``clock_TAP`` for each tap (``clock_PARTITION_cell``
+in the final netlist, since a partition's tap buffer would otherwise share its
+net's name). A partition's tap net is ``clock_PARTITION`` (for example
 ``clock_u_slice_0``), and a region's tap net is ``clock_tap_REGION``
 (``clock_tap_west``, ``clock_tap_east``, ``clock_tap_centre`` and
-``clock_tap_south``). These four are the only nets whose names contain
-``tap``. Every H-tree net is a clock net that drives no register, so the global
-router keeps it on M6 and M7, the clock layers of the top. The H-tree's nets
-are routed at the layers' minimum width and twice their spacing, which keeps
-signal wires a track away from the branches. Twice the width would be an
-even multiple of the minimum, which the kit's deck refuses on M6 and M7
+``clock_tap_south``). The tree builder's nets below a region tap also carry
+``tap`` in their names (``clknet_0_clock_tap_centre``), so scripts name the
+tap nets exactly. Every H-tree net is a clock net that drives no register, so
+the global router keeps it on M6 and M7, the clock layers of the top. The
+H-tree's nets are routed at the layers' minimum width and twice their spacing,
+which keeps signal wires a track away from the branches. Twice the width would
+be an even multiple of the minimum, which the kit's deck refuses on M6 and M7
 (M6.W.3 and M7.W.3).
 
 Region trees and matching
@@ -306,7 +320,8 @@ Tap to flop (partition tree), SS    240 to 300 ps                    n/a
 Insertion, pin to any flop, SS      500 ps                           600 ps
 Tap arrival spread, SS and FF       15 ps                            15 ps
 Skew at the flops                   100 ps, of which 15 between      100 ps
-                                    taps and 85 inside a partition
+                                    taps, 15 between the regions'
+                                    means and 70 inside a region
 =================================== ================================ ==========
 
 The macro clock pins hang on the register tree of their partition and are
@@ -325,8 +340,9 @@ tap. The skew is therefore bounded by the tap spread, the difference between
 the mean arrivals of the regions (the four slices, the allocator and the
 top's own regions), and the spread of the widest region about its own mean.
 The top's registers count as regions of their own, because in the first
-routed top they came 26 to 59 ps after every partition's mean at SS and set
-the skew (119.7 ps, latest flop ``g_port[3].u_east.g_lane[0].valid_q``).
+routed top (``tp_top_route_3``) they came 26 to 59 ps after every
+partition's mean at SS and set the skew (119.7 ps, latest flop
+``g_port[3].u_east.g_lane[0].valid_q``).
 Both ends are read late, so OCV does not enter this figure. It enters the
 hold budgets of paths between regions, at both ends (subsection Partition
 ports). The 100 ps at the flops are shared as given in the next table.
@@ -386,23 +402,24 @@ Clock latency, FF            160.4             140.5             164.9
 Flop arrivals, FF            142.5 to 210.6    129.2 to 163.1    153.7 to 178.0
 ============================ ================= ================= =================
 
-The insertion to the latest flop stays well under 600 ps, at about
-180 ps to a tap and 360 ps inside a partition at SS.
+The insertion to the latest flop stays under 600 ps. The flat report of
+``tp_top_route_7`` reads the taps at 174.2 to 186.2 ps and the latest flop at
+545.7 ps at SS.
 
 Reset Distribution
 ==================
 
 The synchronized ``rst_n`` leaves the second stage of its synchronizer in the
-south strip and reaches about 600 loads: 435 reset gates in the strip, 133 in
-the quota station (the ``east_middle`` fence), four to six in each other
-station fence and the five
-partitions' ``rst_n`` pins. Every reset in the design is synchronous. No top
-register has an asynchronous set or reset pin, and each partition's view
-gives its ``rst_n`` pin a setup and hold check on ``clk``, so every reset path
-is an ordinary ``clk`` path with one cycle less the setup uncertainty
-(970 ps), and there is no recovery or removal check. The bound of 1000 ps
-that the constraints set from the ``rst_n`` and ``presetn`` pins ends at the
-first synchronizer stage and does not involve the tree.
+south strip and reaches about 600 loads in run ``tp_top_place_5``: 435 reset
+gates in the strip, 133 in the quota station (the ``east_middle`` fence), four
+to six in each other station fence and the five partitions' ``rst_n`` pins.
+Every reset in the design is synchronous. No top register has an asynchronous
+set or reset pin, and each partition's view gives its ``rst_n`` pin a setup
+and hold check on ``clk``, so every reset path is an ordinary ``clk`` path
+with one cycle less the setup uncertainty (970 ps), and there is no recovery
+or removal check. The bound of 1000 ps that the constraints set from the
+``rst_n`` and ``presetn`` pins ends at the first synchronizer stage and does
+not involve the tree.
 
 ``flow/tp_top/reset_tree.tcl`` builds the fan-out in global placement. Only
 buffers and inverters change, so every reset edge of the specification stays
@@ -455,8 +472,8 @@ place. Its loads are cut into groups of at most 24 across the longer side of
 their box, each group gets a buffer at its centre, and those buffers are
 grouped four at a time in the same way until one buffer takes them all. In
 run ``tp_top_reset2_4`` this gave the strip's true net 21 buffers, its
-inverted net 11 and the quota station's net 11. The fence buffers are not ``dont_touch``, so that repair
-can still size and buffer inside a fence.
+inverted net 11 and the quota station's net 11. The fence buffers are not
+``dont_touch``, so that repair can still size and buffer inside a fence.
 
 Spacing
 -------
@@ -475,9 +492,9 @@ longest run is the crossing, 88 um from the lower to the upper band channel.
 The longest chain of stages, to the north-east station fence, passes the
 synchronizer, the root inverter, six repeaters, the fence driver and its
 inverter and one reset gate. At about 40 ps a stage this is about 500 ps,
-within the 945 ps left after setup. The worst slack at global route is on
-the ``rst_n`` pin of ``u_slice_0`` instead, whose view adds the slice's own
-path. The figures of the placed, tree and routed stages are in
+within the 970 ps of one cycle less the setup uncertainty. The worst slack at
+global route is on the ``rst_n`` pin of ``u_slice_0`` instead, whose view adds
+the slice's own path. The figures of the placed, tree and routed stages are in
 the run record Top Reset Tree on Planned Repeaters.
 
 Power
@@ -524,16 +541,18 @@ M1, M2   rails         0.018       0.54         pdngen's own
 The top routes signals on M2 to M7 and leaves M8 and M9 to the mesh. M6 and M7
 carry only the pads of the via stacks, 0.6 um tall, which take 22% of the M6
 tracks over the partitions' pins, against 14% with the stacks of the first
-mesh (1.54 um tall every 21.6 um).
+mesh (1.54 um tall every 21.6 um), in the global route of the top's tree
+database compared on both grids (``build/tp_top_grid/cts``).
 
 Sizes
 -----
 
-The top draws 123.2 mW on the sustained workload at TT, that is 176 mA on
-each rail at 0.7 V. The partitions draw 108.9 mW of it (21.75 mW, or 31.1 mA,
-for a slice and 21.9 mW for the allocator), and they draw it through their
-M5 pins. The top's own cells draw 14.3 mW. The sizes follow from the 14 mV
-that 2% of 0.7 V allows.
+The grid was sized on the power that sign-off read on ``tp_top_route_3``. The
+top draws 123.2 mW on the sustained workload at TT, that is 176 mA on each
+rail at 0.7 V (122.8 mW in ``tp_top_route_7``). The partitions draw 108.9 mW
+of it (21.75 mW, or 31.1 mA, for a slice and 21.9 mW for the allocator), and
+they draw it through their M5 pins. The top's own cells draw 14.3 mW. The
+sizes follow from the 14 mV that 2% of 0.7 V allows.
 
 - A partition pin is 0.12 um wide, or 3.86 ohm/um at 0.463 ohm/sq. A slice
   has 19 pins of each rail, 85.3 um long. Sign-off's solver takes a
@@ -559,11 +578,12 @@ Static drop
 The grid is sized with ``flow/tp_top/grid_drop.tcl``, which reads the
 resistances, powers and source points in the same way as sign-off's ``ir``
 check, and ``flow/tp_top/grid_drop.py``, which splits the drop of the worst
-points by segment. On the first mesh it read sign-off's 4.82% and 4.69%. With
-this grid rebuilt on the routed top's placement (``build/tp_top/final.odb``)
-it gives the figures of the next table (run ``build/tp_top_grid/after``, in
-the run record Top Power Grid and Static Drop). They are the design tool's
-figures, and sign-off's ``ir`` check has not yet run on this grid.
+points by segment. On the first mesh it read sign-off's 4.82% and 4.69% of
+``tp_top_route_3``. With this grid rebuilt on the routed top's placement
+(``build/tp_top/final.odb``) it gives the figures of the next table (run
+``build/tp_top_grid/after``, in the run record Top Power Grid and Static
+Drop). They are the design tool's figures. Sign-off's ``ir`` check on the
+routed top of ``tp_top_route_7`` read 1.31% on VDD and 1.32% on VSS.
 
 =================================== ========== ========== =====================
 Point                               VDD (mV)   VSS (mV)   Largest segment
@@ -577,7 +597,8 @@ Worst of the top                    9.40       8.49       limit 14.0 (2%)
 =================================== ========== ========== =====================
 
 The worst points are 1.34% on VDD and 1.21% on VSS. With the allocator's own
-0.997% the summed drop would be 2.34% against 3%.
+0.997% the summed drop would be 2.34% against 3%. ``make ir-sum`` on the
+sign-off runs of ``tp_top_route_7`` and ``tp_alloc_route_11`` read 2.31%.
 
 Budgets
 =======
@@ -606,11 +627,11 @@ Partition ports
 ---------------
 
 Every path between partitions is registered at both ends, and the channels are
-12 um wide. The 970 ps are split into 370 ps inside the launching partition
-(clock to output and the buffer to its pin), 200 ps for the crossing and 400 ps
-inside the capturing partition (pin to flop and setup). Each partition is
-therefore constrained with an input delay of 570 ps and an output delay of
-600 ps on every ``clk`` port, measured from the mean clock arrival.
+at most 12 um wide. The 970 ps are split into 370 ps inside the launching
+partition (clock to output and the buffer to its pin), 200 ps for the crossing
+and 400 ps inside the capturing partition (pin to flop and setup). Each
+partition is therefore constrained with an input delay of 570 ps and an output
+delay of 600 ps on every ``clk`` port, measured from the mean clock arrival.
 
 The hold budget *B* of a path between two levels is the data delay beyond
 40 ps of clock-to-QN that the two sides must supply together. Each side's own
@@ -630,7 +651,10 @@ spread and the difference between the trees below the taps.
 The arrivals were measured by flat timing of the final databases
 (``tp_top_route_3``, ``tp_slice_freeze_3``, ``tp_alloc_route_10``) with
 sign-off's extraction, each as the midpoint of its early and late arrival,
-and are given in the next table (ps).
+and are given in the next table (ps). They and the budgets derived from them
+were not measured again on the databases of ``tp_top_route_7``,
+``tp_slice_tree_3`` and ``tp_alloc_route_11``, whose common insertion target
+moved the top's registers to the partitions' mean arrival.
 
 ============================================ ============== ==============
 Point                                        SS             FF
@@ -674,13 +698,14 @@ path that meets *B* at FF meets the SS figure with room (for the quotas,
   the partition alone, so the slice takes 30 ps. The routed slice already
   meets it (worst +6.4 ps at FF on ``rec_out``).
 - Allocator to top (quotas). The allocator's 15 ps are built, so the top's
-  repair covers the other 18 ps on these 33 bits (``quota_valid`` and ``quota_data``). The top judges them
-  through the allocator's fast view, whose quota arcs read 8.7 ps optimistic
-  against flat timing (``u_quota.entry_data[119]``, +3.8 ps against -4.9 ps),
-  because the view carries only the late clock-to-output arc. The top's
-  repair stages therefore give the allocator instance an early derate of
-  0.90 in place of 0.95, which takes 11 ps off its 220 ps arc at FF, on top
-  of the usual 10 ps hold margin. Sign-off's constraints keep 0.95.
+  repair covers the other 18 ps on these 33 bits (``quota_valid`` and
+  ``quota_data``). The top judges them through the allocator's fast view,
+  whose quota arcs read 8.7 ps optimistic against flat timing
+  (``u_quota.entry_data[119]``, +3.8 ps against -4.9 ps), because the view
+  carries only the late clock-to-output arc. The top's repair stages therefore
+  give the allocator instance an early derate of 0.90 in place of 0.95, which
+  takes 11 ps off its 220 ps arc at FF, on top of the usual 10 ps hold margin.
+  Sign-off's constraints keep 0.95.
 - Slice to allocator (events), and the top's outputs to either partition, keep
   their shares.
 

@@ -18,8 +18,8 @@ which the INFO register reports.
 The ports, their protocols and the outcome of every conflict are given in the
 Chaudiere-TP Interfaces document, and the behaviour behind them in the
 Chaudiere-TP Specification. The block is not signed off. The figures below
-come from the final databases of runs ``tp_top_route_3``, ``tp_slice_freeze_3``
-and ``tp_alloc_route_10`` and from the sign-off and hand-off runs on them,
+come from the final databases of runs ``tp_top_route_7``, ``tp_slice_tree_3``
+and ``tp_alloc_route_11`` and from the sign-off and hand-off runs on them,
 each named where its figure is given.
 
 Outline and Pins
@@ -32,7 +32,7 @@ The block is a rectangle of 240.192 x 300.240 um (72,115 um\ :sup:`2`, height
 to width 1.250) with its origin at the south-west corner. The LEF view gives
 the outline as its size and closes every routing layer over the block except
 at the pins, so the chip must not route across it. The partitions inside are
-placed as given in the next table (run ``tp_top_route_3``).
+placed as given in the next table (run ``tp_top_route_7``).
 
 ================ ================ =============== =============================
 Instance         x (um)           y (um)          Orientation
@@ -49,7 +49,7 @@ Pins
 
 Every signal pin is a rectangle at the die edge, on M4 on the west and east
 edges and on M5 on the south edge. The supply pins are the M9 straps of the
-mesh. The pins of the final database of run ``tp_top_route_3`` are given in
+mesh. The pins of the final database of run ``tp_top_route_7`` are given in
 the next table, with their spans along the edge. Each record port lies in one
 block of pins beside the row of its slice, except for one bit of
 ``rec_in_p0`` at y = 234.7 um and one of ``rec_out_p1`` at y = 89.3 um.
@@ -71,13 +71,17 @@ apb_*, pclk, presetn           87      south  x 117.2 to 126.1          M5
 clk, rst_n                     2       south  x 120.1 and 125.3         M5
 scan_en, test_mode             2       south  x 59.8 to 59.9            M5
 scan_in, scan_out              24      south  x 2.0 to 157.5            M5
-VDD, VSS                       2       none   22 straps each            M9
+VDD, VSS                       2       none   44 straps each            M9
 ============================== ======= ====== ========================= =======
 
 ``make handoff`` reads the LEF back in OpenROAD and the GDS in KLayout and
-compares them with the final database. On the views of ``tp_top_route_3`` the
-size, all 1,087 pins, their directions, layers and shapes agree, and each pin
-carries its label on its layer inside its shape in the GDS.
+compares them with the final database (size, pins, directions, layers and
+shapes, and each pin's label on its layer inside its shape in the GDS). On
+the views of ``tp_top_route_7`` (``make handoff`` at ``33a196a``) its open
+item names only the Liberty comparison of the Hand-off section and the
+slice's view stamps. The comparison's own output was not kept, so no pin
+count of it is given here. Sign-off's ``lvs`` check of ``tp_top_route_7``
+found every one of the 1,087 ports labelled on its pin.
 
 Power
 =====
@@ -85,15 +89,15 @@ Power
 The block has one supply (``VDD`` and ``VSS``). The partitions have their grids
 on M1 to M5 with power pins on M5, and the top has a mesh on M8 and M9 with via
 stacks down to them. The M9 straps are 1.6 um wide and one strap of each rail
-stands every 10.8 um, so that a 16 um pad always covers a whole strap of its
-own rail.
+stands every 5.4 um, so that every 16 um pad covers two or three whole M9
+straps of its own rail.
 
 The plan assumes flip-chip bumps on a 50 um pitch, alternating ``VDD`` and
 ``VSS``, in an array of 5 x 6 bumps (15 for each rail) whose first bump is at
 (20.1, 25.1) um. Sign-off feeds the grid at five points along each M9 strap of
-the pad's rail that lies wholly under each 16 um pad (105 points on ``VDD``
-and 90 on ``VSS``). A chip that places its bumps differently must give the M9
-straps at least the same sources.
+the pad's rail that lies wholly under each 16 um pad (210 points on each
+rail). A chip that places its bumps differently must give the M9 straps at
+least the same sources.
 
 The 3% static IR drop limit is shared between the levels, because their drops
 add. The shares and the drops measured by sign-off on the workload of the
@@ -102,22 +106,22 @@ testbench are given in the next table.
 ============ ========= ============================ ===============================
 Level        Share     Static drop                  Run
 ============ ========= ============================ ===============================
-tp_top       2%        4.82% (VDD), 4.69% (VSS)     ``tp_top_route_3``, sign-off
+tp_top       2%        1.31% (VDD), 1.32% (VSS)     ``tp_top_route_7``, sign-off
                                                     ``build/tp_top/signoff``
-tp_slice     1%        0.74%                        ``tp_slice_freeze_3``, sign-off
+tp_slice     1%        0.73% (VDD), 0.68% (VSS)     ``tp_slice_tree_3``, sign-off
                                                     ``build/tp_slice/signoff``
-tp_alloc     1%        1.00%                        ``tp_alloc_route_10``, sign-off
+tp_alloc     1%        0.99% (VDD), 0.96% (VSS)     ``tp_alloc_route_11``, sign-off
                                                     ``build/tp_alloc/signoff``
-Sum          3%        5.81% (top and allocator)
+Sum          3%        2.31% (top and allocator)    ``make ir-sum`` on the runs
+                                                    above
 ============ ========= ============================ ===============================
 
-The top's drop is more than twice its share, worst in the central channel
-between ``u_slice_1`` and ``u_slice_3``, so the delivered grid does not meet
-the limit. The block draws 123.2 mW on that workload at TT (run
-``tp_top_route_3``), of which 108.9 mW are the partitions with their memories.
-The memory macros are estimated at 1.2 mW for each ``fakeregfile_128x64`` and
-1.5 mW for the ``fakeram_256x64``, 49.5 mW in all, so all power and drop
-figures are estimates.
+Every level meets its share. The top's worst points lie over ``u_slice_2``
+on ``VDD`` and over ``u_slice_0`` on ``VSS``. The block draws 122.8 mW on
+that workload at TT (run ``tp_top_route_7``), of which 108.8 mW are the
+partitions with their memories. The memory macros are estimated at 1.2 mW for
+each ``fakeregfile_128x64`` and 1.5 mW for the ``fakeram_256x64``, 49.5 mW in
+all, so all power and drop figures are estimates.
 
 Clocks
 ======
@@ -149,28 +153,32 @@ pin.
 Measured tree
 -------------
 
-The flat report (``make flat-report``) times the final netlists of all levels with
-sign-off's extracted parasitics, one corner a session. Its figures on the
-final databases named in the Block section are given in the next table.
+The flat report (``make flat-report``) times the final netlists of all levels
+with sign-off's extracted parasitics, one corner a session. Its figures on the
+final databases named in the Block section (``make flat-report`` at
+``edb8809``) are given in the next table.
 
 ===================================== ============ ============ ========
 Figure                                SS           FF           Limit
 ===================================== ============ ============ ========
-H-tree tap arrival, earliest           169.5 ps     115.1 ps     n/a
-H-tree tap arrival, latest             197.3 ps     138.6 ps     n/a
-Tap spread                             27.7 ps      23.5 ps      15 ps
-Insertion from the pin to any flop     495.6 ps     325.5 ps     600 ps
-Skew at the flops (clk)                119.7 ps     85.4 ps      100 ps
-Insertion and skew (pclk)              110.9, 7.8   61.3, 6.0    n/a
+H-tree tap arrival, earliest          174.2 ps     118.1 ps     n/a
+H-tree tap arrival, latest            186.2 ps     124.8 ps     n/a
+Tap spread                            12.0 ps      6.7 ps       15 ps
+Insertion from the pin to any flop    545.7 ps     361.2 ps     600 ps
+Skew at the flops (clk)               103.3 ps     85.3 ps      100 ps
+Insertion and skew (pclk)             117.8, 8.7   65.1, 7.1    n/a
 ===================================== ============ ============ ========
 
-The latest tap is ``clock_tap_east`` at both corners. The tap spread and the
-skew at SS miss their limits, and the cause in the routed H-tree has not been
-found. Every port budget counts from the mean clock arrival at the block's
-registers, so the chip's tree must balance the block's ``clk`` pin against the
-neighbours' registers with that latency and not with the pin alone. The top's
-sign-off run (``build/tp_top/signoff``) reports 425 ps of clock latency at its
-own registers.
+The earliest tap is ``u_alloc/clk`` at both corners, and the latest is
+``clock_tap_centre`` at SS and ``clock_tap_south`` at FF. The skew at the
+flops at SS misses its limit by 3.3 ps. Its late end is the allocator's own
+tail (``g_lane[2].u_lane.op_address[0]`` latest) and its early end the top's
+south strip. Every port budget counts from the mean clock arrival at the
+block's registers, so the chip's tree must balance the block's ``clk`` pin
+against the neighbours' registers with that latency and not with the pin
+alone. The top's sign-off run of ``tp_top_route_7``
+(``build/tp_top/signoff``) reports a mean ``clk`` arrival of 432.5 ps at SS
+at its own registers.
 
 Resets
 ======
@@ -307,8 +315,8 @@ Chain   Level          Clock    Flops     Pattern at ``scan_out``
 The chains hold all 15,702 scan flops. The longest chain sets the shift time,
 2,472 cycles of 10 ns. In an Icarus simulation of the final netlists in the
 shift mode, each chain returned a walking one and random bits after its
-length, with the polarity of the table (scan shift check, run on
-26 December at 00:47 UTC).
+length, with the polarity of the table (scan shift check of
+``make design-checks`` on the databases named in the Block section).
 
 In a partition, chain 0 takes the flops of the west half and chain 1 those of
 the east half. Within a half the flops of one clock branch (the root or one
@@ -374,16 +382,16 @@ tp_alloc    FF      486              307            +17.6 ps, setup of evt_7[5]
 
 All differences above the limit are in the view's favour, and all late arcs
 are within it. The views carry one clock-to-output arc, the late one, which
-hold at the top also reads, so at SS the early arrival of an output is 10 to
-23 ps later in the view than in the netlist. At SS the setup checks of the
-inputs are 19 to 33 ps and the hold checks 10 to 19 ps more lenient than the
-netlist's, which is the size of the 5% OCV on the partition's own clock tree
-(240 to 300 ps at SS) that a single check value cannot follow. A chip or top
-that reads the partitions as these views therefore sees up to 33 ps more
-slack than the flat netlist has, and must be timed flat until the views are
-written again. The figures of the paragraph above were read on the earlier
-views of ``tp_slice_freeze_3`` and ``tp_alloc_route_10``, whose largest
-differences were 27.6 and 32.7 ps at SS.
+hold at the top also reads, so at SS the early arrival of an output is up to
+25 ps later in the view than in the netlist. Of the figures over the limit at
+SS, the setup checks of the inputs are 22 to 36 ps and the hold checks 11 to
+22 ps more lenient than the netlist's, which is the size of the 5% OCV on the
+partition's own clock tree (271 to 373 ps from the pin at SS) that a single
+check value cannot follow. A chip or top that reads the partitions as these
+views therefore sees up to 36 ps more slack than the flat netlist has, and
+must be timed flat until the views are written again. The earlier views of
+``tp_slice_freeze_3`` and ``tp_alloc_route_10`` differed by up to 27.6 and
+32.7 ps at SS.
 
 Each check of ``make handoff`` was shown to fail on a bad input with ``make
 handoff-fault``, which reads a copy of a delivered view with one fault made by
@@ -425,8 +433,9 @@ estimates of the Power section.
 The following was not checked or does not meet its limit:
 
 - Sign-off's DRC deck ran on 155 of the top's 775 windows, drawn by
-  sign-off, and found 314 markers on two rules in them (M6.W.2 and
-  V7.M7.EN.1 near the power grid). The other windows were not checked.
+  sign-off, and found no marker outside the 17 rules that stock blocks break
+  too, which it does not judge (``tp_top_route_7``). The other windows were
+  not checked.
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells'
   pins and found no open or short, and no device was extracted.
 - The design holds 73,300 cells at synthesis against the estimate of about
@@ -437,5 +446,5 @@ The following was not checked or does not meet its limit:
   compared with flat timing.
 - The Liberty views list ``VDD`` and ``VSS`` as input pins without arcs, and
   not as supply pins.
-- The static drop, the tap spread and the skew at the flops miss their limits,
-  as given above, and the slice is open on clock slew at TT.
+- The skew at the flops at SS (103.3 ps against 100 ps) and one slew pin of
+  the top (398.3 ps against 320 ps) miss their limits.

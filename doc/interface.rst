@@ -213,7 +213,8 @@ Q2   ``quota_ready`` high with ``quota_valid``    Nothing transfers.
 Memory macros
 -------------
 
-A read and a write can meet on one address of a macro as given in the next table. No outcome of a read-during-write is ever relied on.
+A read and a write can meet on one address of a macro as given in the next
+table. No outcome of a read-during-write is ever relied on.
 
 ==== ============================================ ==============================================================
 Case Requests                                     Outcome
@@ -234,11 +235,11 @@ M5   Curve memory. A read and a write at one edge They cannot meet. The memory h
 Resets and the APB port
 -----------------------
 
-Edge A is the first edge at which the top's ``rst_n`` synchronizer samples
-``rst_n`` low. The top's ``clk`` registers are reset at edge A+2, so from that
+Edge F is the first edge at which the top's ``rst_n`` synchronizer samples
+``rst_n`` low. The top's ``clk`` registers are reset at edge F+2, so from that
 edge until edge R+1 every ``valid`` bit of ``rec_out_p*`` and ``quota_valid``
 are low. The ``clk`` outputs are undefined from the fall of ``rst_n`` until
-edge A+2, which after power-up means from time zero. In the same way
+edge F+2, which after power-up means from time zero. In the same way
 ``apb_pready`` is low from the second ``pclk`` edge after the one at which the
 ``presetn`` synchronizer first samples ``presetn`` low, and undefined before it.
 

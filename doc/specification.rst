@@ -15,8 +15,11 @@ build one miss curve per device. At each epoch the curves are reduced to their
 lower convex hulls, and the fast tier is given to the steepest hull segments.
 The result leaves as per-device page quotas.
 
-The block is built in ASAP7 at 1.0 GHz. It holds about 110,000 standard cells
-and 41 SRAM macros in the three levels of the next table.
+The block is built in ASAP7 at 1.0 GHz with 41 SRAM macros in the three levels
+of the next table. The cell counts of the table are the estimates. The
+synthesized design holds 73,300 cells with ``WAYS`` = 16 (``tp_slice`` 9,082
+each, ``tp_alloc`` 29,137, ``tp_top`` 7,825, in the syntheses of runs
+``tp_slice_tree_3``, ``tp_alloc_route_11`` and ``tp_top_route_7``).
 
 ==================== ========== ======================== ================ =====================================
 Level                Module     Instances                Estimated cells  Macros
@@ -55,7 +58,8 @@ reads the counts through the APB port.
 Clocks and Modes
 ================
 
-The block has two clocks, which are asynchronous to each other.
+The block has two clocks, which are asynchronous to each other, as given in
+the next table.
 
 ======== ============== =============== ==================================
 Clock    Period (func)  Period (shift)  Uncertainty (hold, setup)
@@ -76,7 +80,8 @@ Records and Classes
 ===================
 
 A record is 56 bits. Each port carries two records per cycle, lane 0 in bits
-55:0 and lane 1 in bits 111:56, with no backpressure.
+55:0 and lane 1 in bits 111:56, with no backpressure. The fields of a record
+are given in the next table.
 
 =========== ======== ==========================================
 Field       Bits     Meaning
@@ -315,8 +320,8 @@ next epoch.
    position *p* takes the read port of lanes 2\ *s* and 2\ *s*\ +1 at edge
    S + 17\ *g* + (16 - *p*), so each device is read from position 16 down to
    0 and the scan lasts 272 cycles. Each count *c* is written back as
-   *c* - ceil(*c* / 2\ :sup:`s`) with *s* = ``cfg_decay_shift``, so every
-   nonzero count falls and *s* = 0 clears it.
+   *c* - ceil(*c* / 2\ :sup:`q`) with *q* = ``cfg_decay_shift``, so every
+   nonzero count falls and *q* = 0 clears it.
 2. Histogram. From the counts as read, before the decay, the engine forms
    H(*g*, *p*) = ``cfg_read_weight`` x (reads of both lanes) +
    ``cfg_write_weight`` x (writes of both lanes), exactly, in 42 bits.

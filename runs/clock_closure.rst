@@ -11,15 +11,18 @@ The flat clock check of ``tp_top_route_5`` read 145.1 ps of skew at SS, from
 401.0 to 546.0 ps after the ``clk`` pin. The arrivals of every flop of that
 reading are summarized by group in the next table.
 
-==================== ======= ============= ============= =================
-Group                Flops   Earliest (ps) Median (ps)   Latest (ps)
-==================== ======= ============= ============= =================
-u_alloc              3,496   401.0         425.2         486.5
-u_slice_0            2,411   443.7         469.8         499.8
-u_slice_1, u_slice_3 2,411   455.1         481.1         511.1
-top stations         1,872   462.6         489.9         546.0
-top registers, APB   601     476.9         480 to 489    497.0
-==================== ======= ============= ============= =================
+========================== ======= ============= ============= =================
+Group                      Flops   Earliest (ps) Median (ps)   Latest (ps)
+========================== ======= ============= ============= =================
+u_alloc                    3,496   401.0         425.2         486.5
+u_slice_0                  2,411   443.7         469.8         499.8
+u_slice_1, u_slice_3 each  2,411   455.1         481.1         511.1
+top stations               1,872   462.6         489.9         546.0
+top registers, APB         601     476.9         480 to 489    497.0
+========================== ======= ============= ============= =================
+
+The slices below the band read the same figures, and ``u_slice_2`` is left
+out of the table.
 
 Two causes stood out.
 
@@ -165,24 +168,24 @@ Tap spread SS, FF  12.5, 7.0 ps        12.0, 6.8 ps        15 ps
 Insertion at SS    546.0 ps            545.7 ps            600 ps
 ================== =================== =================== =================
 
-A reading of every flop's arrival at SS, on the top's database of the
-first ECO round (whose second round changed no clock net, and read
-103.1 ps), gives the medians and tails below. The medians now lie within
-27 ps of one another: 471.3 ps in the
-allocator, 470.1 to 480.5 ps in the slices and 453.8 to 474.9 ps in the
-top's stations. The span is set at its late end by the allocator's own tail,
-55 flops after 530 ps (``lost_count``, ``op_address`` and ``wb_address`` of
-its lanes, latest ``g_lane[2].u_lane.op_address[0]``), and at its early end
-by the top's south strip (``u_regs.drop_count``, 442.7 ps). With those
-raised to the slices' earliest flop (445.5 ps) the skew would still be
-100.2 ps, so the miss stays with the allocator's tree, whose estimate at its
-tree stage read 51.2 ps against 95.1 ps extracted. On the allocator's own
-extraction its 41 latest flops, 359.3 to 372.6 ps after its pin, all hang on
-six leaves below one branch buffer, ``clkbuf_4_4__f_clk_regs`` (a BUFx12f),
-whose net reaches those leaves' inputs at 60 to 82 ps of slew. Splitting or upsizing that branch on the routed
+A reading of every flop's arrival at SS, on the top's database of the first
+ECO round (whose second round changed no clock net, and read 103.1 ps), gives
+the medians and tails below. The medians now lie within 27 ps of one another:
+471.3 ps in the allocator, 470.1 to 480.5 ps in the slices and 453.8 to
+474.9 ps in the top's stations. The span is set at its late end by the
+allocator's own tail, 55 flops after 530 ps (``lost_count``, ``op_address``
+and ``wb_address`` of its lanes, latest ``g_lane[2].u_lane.op_address[0]``),
+and at its early end by the top's south strip (``u_regs.drop_count``,
+442.7 ps). With those raised to the slices' earliest flop (445.5 ps) the skew
+would still be 100.2 ps, so the miss stays with the allocator's tree, whose
+estimate at its tree stage read 51.2 ps against 95.1 ps extracted. On the
+allocator's own extraction its 41 latest flops, 359.3 to 372.6 ps after its
+pin, all hang on six leaves below one branch buffer,
+``clkbuf_4_4__f_clk_regs`` (a BUFx12f), whose net reaches those leaves' inputs
+at 60 to 82 ps of slew. Splitting or upsizing that branch on the routed
 allocator, or balancing the allocator's leaf and clock-gate groups as the
-top's are and judging them on extracted parasitics, is the next step; it
-was not run.
+top's are and judging them on extracted parasitics, is the next step; it was
+not run.
 
 Sign-off
 ========
@@ -212,8 +215,8 @@ Flat Report
 
 ``make flat-report`` at ``edb8809`` read every level's final netlist with
 sign-off's extracted parasitics (the top's of its run above). Its tap,
-insertion and skew tables and the hold between parties at FF are quoted
-below. Every pair passes hold at both corners; the one miss of its 48 items
+insertion and skew tables and the hold between partitions and the top at FF
+are quoted below. Every pair passes hold at both corners; the one miss of its 48 items
 is the skew at SS.
 
 .. code-block:: text

@@ -20,8 +20,9 @@ targets are in ``scripts/checks.mk`` and are listed in the next table.
 Target             Scripts                    Reads                              Limit
 ================== ========================== ================================== ==================================
 scan-shift         scan_shift.py              final netlist of every level,      12 chains at the top, 2 per
-                                              kit cell models, ``sim/``          partition copy, 10 on ``clk`` and
-                                                                                 11 on ``pclk``, each on one clock,
+                                              kit cell models, ``sim/``          partition copy, chain 10 on ``clk``
+                                                                                 and chain 11 on ``pclk``, each on
+                                                                                 one clock,
                                                                                  every scan flop on a chain, and
                                                                                  each pattern back after the chain
                                                                                  length
@@ -85,8 +86,8 @@ for each check from the current outputs under ``build/checks/faults``, runs
 the check on it, and passes only when the check fails with the expected line.
 Two cases feed inputs that must pass, to show that the check is not stuck.
 The ``utilization`` and ``channels`` cases belong to ``floorplan-targets``.
-The cases and the lines seen at 17:39 on the slice's ``final`` of 16:58 are given
-in the next table.
+The cases and the lines seen on the slice's final database of
+``tp_slice_route_8`` are given in the next table.
 
 =================== ============================================ ==============================================
 Case                Bad input                                    Line seen
@@ -120,16 +121,36 @@ flat-timing         top SDC with 300 ps of hold uncertainty on   ``FAIL func FF 
                     ``clk`` (top ``11_drt``, estimated)          endpoints, worst -200.8 ps``
 =================== ============================================ ==============================================
 
+Sign-off Target
+===============
+
+``make signoff`` builds every level to GDS and its views (``macro-libs``,
+``tp_slice-gds``, ``tp_slice-views``, ``tp_alloc-gds``, ``tp_alloc-views``,
+``tp_top-gds``), runs ``signoff run`` whole on ``tp_slice``, ``tp_alloc`` and
+``tp_top`` in that order, each into ``build/LEVEL/signoff``, and then
+``make design-checks``. The steps run in order under ``make -k``, so a
+failed step stops none of the others, and the target fails when any step
+failed. A sign-off run counts as failed by its exit code, so ``SIGNOFF OPEN``
+(every miss on the pending list) does not fail the target.
+``SIGNOFF_FLAGS=--record`` passes ``--record`` to each run.
+
+The build step makes the two partitions side by side (``make -j2``, the
+slice at four threads and the allocator at six), and the top follows their
+views at eight threads. The whole target takes hours and was not run. It was
+checked with ``make -n signoff``, and its pieces were run on their own: the
+flow targets on their own, and every design check as given in the sections
+of results.
+
 Results on the Final Databases
 ==============================
 
-``make design-checks`` ran from 17:15 to 17:39 on the final database of every
-level: ``tp_top`` of 16:42, ``tp_slice`` of 16:58 and ``tp_alloc`` of 16:49. The
-top's ``final.odb`` was written again at 17:36, after these runs, without a new
-netlist or parasitics, and was not checked.
+``make design-checks`` ran on the final database of every level:
+``tp_top_route_1``, ``tp_slice_route_8`` and ``tp_alloc_route_6``. The top's
+``final.odb`` was written again after these runs, with the supply ties of the
+H-tree's cells, without a new netlist or parasitics, and was not checked.
 Flat timing and the clock tree read sign-off's netlists and parasitics of all
-three (runs ``signoff_route1``, ``signoff_a2`` and ``signoff_r1`` of the
-levels' owners). The results are summarized in the next table.
+three (sign-off runs ``signoff_route1``, ``signoff_a2`` and ``signoff_r1``).
+The results are summarized in the next table.
 
 ================== ======== ======== ==========================================================
 Target             Passed   Failed   Result
@@ -179,18 +200,18 @@ of port 1:
     PASS func FF hold u_alloc -> top: 171 endpoints, worst 19.1 ps at
          u_quota.entry_data[117]$_SDFFE_PN0P_/D, 0 below zero [extracted]
 
-The earlier run of 16:55 read the top's ``11_drt`` and the allocator's
+An earlier run read the top's ``11_drt`` and the allocator's
 ``9_cts`` with estimated parasitics, because neither final database had its
 stamp yet. It found a tap spread of 13.1 ps (SS) and 14.7 ps (FF), clk skew
 of 189.7 ps (SS), and hold between ``u_slice_1`` and the top of -58.5 ps at
 FF, which shows how far estimated figures stand from extracted ones.
 
-A further run from 18:40 read the allocator's final database after its ECO
-rerun, but the top's ``final.odb`` of 17:36 has no stamp and no netlist or
-parasitics written after it, so every item of the top fell back to
-``11_drt`` with estimated parasitics and reported NOT RUN or an estimated
-failure (flat hold -58.5 ps at FF, clk skew 189.7 ps at SS). The figures of
-the 17:15 run stand until the top's final stage is run again.
+A later run read the allocator's final database after its ECO rerun, but
+the top's rewritten ``final.odb`` has no stamp and no netlist or parasitics
+written after it, so every item of the top fell back to ``11_drt`` with
+estimated parasitics and reported NOT RUN or an estimated failure (flat hold
+-58.5 ps at FF, clk skew 189.7 ps at SS). The figures of the run on the final
+databases above stand for that top.
 
 Not Run
 -------
@@ -198,14 +219,30 @@ Not Run
 ``ir-sum`` has no figure for the top, whose only sign-off run of the current
 database (``build/tp_top/signoff_route1``) ended its ``ir`` check in an error.
 The slice reads 0.74% (``signoff_a2``) and the allocator 0.99%
-(``signoff_r1``). Flat timing was demonstrated on a bad input only on the
-databases of 15:40 (top ``11_drt``), before the final ones existed.
+(``signoff_r1``). Flat timing was demonstrated on a bad input only on an
+earlier top ``11_drt``, before the final databases existed.
+
+Findings
+========
+
+- No constraint file limits the slew of a clock path, so ``clock-slew`` had
+  nothing to judge. The worst slews on the clock networks at SS are 111.8 ps
+  in the slice and 112.1 ps in the allocator, both at the outputs of the
+  memories' clock gates (``u_macro_clock/Y``), and 732.5 ps at the ``pclk``
+  flops of the top (561.5 ps at FF). Sign-off reads only the registers' clock
+  pins at the typical corner.
+- The top's hold buffers take 10.18% of its cell area, and the whole block
+  stays at 5.04%.
+- The slice now places the two memories of a pair back to back, with their
+  pins towards the strips, while the allocator keeps facing pairs.
+  ``check_floorplan.tcl`` holds each level to its own arrangement, and the
+  floorplan document describes both.
 
 Results of the Second Pass
 ==========================
 
-``make design-checks NUM_CORES=4`` ran again from 23:14 to 23:33 on the
-final databases of the second pass: ``tp_slice`` of ``tp_slice_freeze_3``,
+``make design-checks NUM_CORES=4`` ran again on the final databases of the
+second pass: ``tp_slice`` of ``tp_slice_freeze_3``,
 ``tp_alloc`` of ``tp_alloc_route_10`` and ``tp_top`` of ``tp_top_route_3``,
 each with sign-off's netlist and parasitics (runs ``signoff`` of each
 level). Five targets passed and three failed:
@@ -239,39 +276,6 @@ should follow was not settled. The tap spread grew from 7.9 ps (SS) after
 the tree stage's repair to 23.6 ps in the top's final clock report and
 27.7 ps in the flat reading: ``clock_tap_east`` is the latest tap in both,
 and the cause in the routed H-tree was not looked for.
-
-Sign-off Target
-===============
-
-``make signoff`` builds every level to GDS and its views (``macro-libs``,
-``tp_slice-gds``, ``tp_slice-views``, ``tp_alloc-gds``, ``tp_alloc-views``,
-``tp_top-gds``), runs ``signoff run`` whole on ``tp_slice``, ``tp_alloc`` and
-``tp_top`` in that order, each into ``build/LEVEL/signoff``, and then
-``make design-checks``. The steps run in order under ``make -k``, so a
-failed step stops none of the others, and the target fails when any step
-failed. A sign-off run counts as failed by its exit code, so ``SIGNOFF OPEN``
-(every miss on the pending list) does not fail the target.
-``SIGNOFF_FLAGS=--record`` passes ``--record`` to each run.
-
-The whole target takes hours and was not run. It was checked with ``make -n
-signoff``, and its pieces were run on their own: the flow targets by the
-owners of the levels, and every design check as given below.
-
-Findings
-========
-
-- No constraint file limits the slew of a clock path, so ``clock-slew`` had
-  nothing to judge. The worst slews on the clock networks at SS are 111.8 ps
-  in the slice and 112.1 ps in the allocator, both at the outputs of the
-  memories' clock gates (``u_macro_clock/Y``), and 732.5 ps at the ``pclk``
-  flops of the top (561.5 ps at FF). Sign-off reads only the registers' clock
-  pins at the typical corner.
-- The top's hold buffers take 10.18% of its cell area, and the whole block
-  stays at 5.04%.
-- The slice now places the two memories of a pair back to back, with their
-  pins towards the strips, while the allocator keeps facing pairs.
-  ``check_floorplan.tcl`` holds each level to its own arrangement. The
-  floorplan document still describes facing pairs in the slice.
 
 Results of the Closure Pass
 ===========================

@@ -3,10 +3,10 @@ ECO Stage: Pins Cut by an Earlier Route
 =========================================
 
 The ECO stage of the top stopped in detailed routing whenever its round ran,
-and the slice's round had stopped the same way before. This record gives the
-cause, the change to the ECO stage, a run of the top's ECO stage on a copy of
-its detailed route, and the merge of the top's global-route, ECO, final, GDS
-and view scripts into the shared ones that followed.
+and the slice's round had stopped the same way before. The cause lay in the
+detailed route's wires, and the fix went into the ECO stage. It was run on a
+copy of the top's detailed route, and the top's global-route, ECO, final, GDS
+and view scripts were then merged into the shared ones.
 
 1. Failure
 ==========
@@ -218,7 +218,7 @@ The stages were compared one at a time from the build's own inputs, so the
 top's detailed route was not run again and the chain from ``9_cts`` to
 ``final`` was not run end to end. The allocator's stages were not rerun.
 The top's stitch, placement, tree, floorplan and grid stages keep scripts
-of their own, which the task did not cover; ``duplicates`` still pairs
+of their own, which were not merged; ``duplicates`` still pairs
 ``flow/tp_top/stitch.tcl`` and ``flow/tp_top/gpl.tcl`` with the shared ones.
 The top's edits and clock report stay in ``hooks.tcl`` because no partition
 does them.

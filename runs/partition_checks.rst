@@ -4,8 +4,8 @@ Partition Checks on Bad Inputs
 
 Both checks were run on the placed slice (``6_gpl``, as in CI, and ``7_dpl``
 for the keep-out of legal cells), which passes them, and then on bad inputs
-made from it under ``build/check_demo``. Each bad input changes one thing.
-Every one of them failed, with the lines given below.
+made from it in a folder of their own under ``build/``. Each bad input changes
+one thing. Every one of them failed, with the lines given below.
 
 1. Constraints
 ==============

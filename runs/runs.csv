@@ -79,6 +79,10 @@ tp_top_reset2_4,tp_top,dpl,0.0,0.0,10.3,,,2044.8,13422
 tp_top_reset2_4,tp_top,cts,-5.9,-17.6,7.7,,,2264.5,14261
 tp_top_reset2_4,tp_top,grt,0.0,0.0,10.0,0,,2270.6,14337
 tp_top_htree_1,tp_top,drt,151.7,,-28.2,,0,2315.0,14580
+tp_slice_tree_1,tp_slice,cts,-0.5,,8.9,,,1656,10431
+tp_slice_tree_1,tp_slice,grt,-9.4,,2.5,,,1682,10761
+tp_slice_tree_1,tp_slice,drt,,,,,0,,
+tp_slice_tree_1,tp_slice,eco,7.3,,2.1,,,1682,10761
 tp_slice_tree_2,tp_slice,cts,-0.5,-0.7,8.9,,,1666.5,10579
 tp_slice_tree_2,tp_slice,grt,-8.5,-71.2,10.0,0,,1724.6,11355
 tp_slice_tree_2,tp_slice,drt,120.2,,-16.5,,0,1724.6,11355

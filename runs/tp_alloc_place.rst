@@ -1,6 +1,6 @@
-======================================
+==========================================
 Allocator Placement: Timing and Congestion
-======================================
+==========================================
 
 The first synthesis of the committed allocator RTL gave 28,681 cells, of
 which 9 are macros and 3,542 flops, with 3,521 um\ :sup:`2` of standard cells
@@ -29,15 +29,16 @@ RTL's netlist: the speed script only buffers and sizes to the target.
 2. Timing on the committed RTL
 ==============================
 
-The committed RTL (``tp_alloc_place_6``) misses the period by more than the
-50 ps allowed:
+The committed RTL (``tp_alloc_place_6``) misses the period at SS in func
+mode:
 
 ::
 
   [INFO FLW-0170] tp_alloc 7_dpl mode func: setup WNS -72.6 ps, TNS -427.0 ps, hold WNS 4.6 ps
 
-Thirteen endpoints fail, all from the curve memory's read data. The worst
-path is given in the next table.
+In the flow's own mode the stage's figures (``FLW-0140``) read -73.6 ps and
+-457.7 ps, which the run table holds. Thirteen endpoints fail, all from the
+curve memory's read data. The worst path is given in the next table.
 
 ================ ==============================================================
 Item             Value
@@ -93,13 +94,14 @@ pin edges, one or two wires each.
 
 ``tp_alloc_place_7`` is a trial with 1.08 um halos and no channel blockages,
 built apart from the main run. It cut the overflow by 19% and the WNS to
--60.6 ps, so the reserved channels and halos are not the main cause, and the
-floorplan document's values stay.
+-60.6 ps in func mode (-61.6 ps in the flow's mode, as in the run table), so
+the reserved channels and halos are not the main cause, and the floorplan
+document's values stay.
 
 4. Open
 =======
 
-- The RTL path above, for its author.
+- The RTL path above, which needs an RTL change (made in ``b77edf9``).
 - The allocator's routability. Placing the curve memory at an end of the band
   beside the quota pins, or all counter pairs against one edge with a
   full-width strip, would open the band along its length; both change the

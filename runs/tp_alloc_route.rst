@@ -145,7 +145,7 @@ database:
   [ERROR FLW-0222] 1 routing violations after the ECO; see build/tp_alloc/reports/12_eco.drc.rpt
 
 The ECO stage now writes its database before it stops on router markers, as
-the detailed route does, but there was no time to run it again.
+the detailed route does, but it was not run again.
 
 5. Final database and sign-off
 ==============================
@@ -196,8 +196,8 @@ at FF, short of the scripted 40 ps.
   the macro's outline by up to 0.21 um beside the macro's pin of that net
   on M4.
 - The stages from the scan stitching on were run with the stage scripts as
-  they stood during the session. The global route, detailed route and final
-  stage were started by hand with the make targets' commands, so their
+  they stood during this run. The global route, detailed route and final
+  stage were started outside make with the make targets' commands, so their
   content stamps are not written and ``make tp_alloc-final`` will run them
   again.
 - The hold-buffer, clock-slew and flat-timing scripts were not run on this
@@ -207,12 +207,12 @@ at FF, short of the scripted 40 ps.
 ============
 
 The ECO stage was run again on the detailed-route database, with the repair
-limited as above and the database saved ahead of the router check. Its
-routing again ended on the short of lane 6, and the stage stopped after
-saving ``12_eco.odb``. The final stage, the GDS, the four views and a whole
-sign-off run (``build/tp_alloc/signoff``, with ``--record``) followed, each
-started by hand with the make targets' commands. The results are compared in
-the next table.
+limited as above and the database saved ahead of the router check. Its routing
+again ended on the short of lane 6, and the stage stopped after saving
+``12_eco.odb``. The final stage, the GDS, the four views and a whole sign-off
+run (``build/tp_alloc/signoff``, with ``--record``) followed, each started
+outside make with the make targets' commands. The results are compared in the
+next table.
 
 =================================== ============== ==============
 Figure                              signoff_r2     signoff
@@ -259,7 +259,8 @@ cells of each failing path to SLVT one at a time, and undoing any swap that
 took hold at FF below its worst, moved 45 cells and took setup from -11.8 to
 +8.0 ps, with hold unchanged at +9.9 ps. Swapping a whole path at once took
 hold to +1.2 ps and was dropped. The ECO stage now makes these swaps before
-and after its round (``runs/tp_slice_freeze.rst``, section 3).
+and after its round (run record Tag Slice: Last RTL Change and Second Pass,
+section ECO stage).
 
 8.3 Runs
 --------
@@ -272,14 +273,14 @@ clock-tree buffers, since the swaps took every cell that a path listed, its
 launching clock branch included. The database was set aside.
 
 ``tp_alloc_route_10`` ran the stage as it is committed: swaps of data-path
-cells first, then the round. The swaps moved 938 cells and met both corners
-on the detailed route's extraction, so the round only took the net of lane 6
-up again; its route ended with no marker (13.9 minutes at six threads), and
-no miss was left. The final stage, the GDS and the four views followed. The
-stages from the ECO on were started by hand with the make targets' commands
-(``build/tp_alloc/finish2.sh``, not committed), on the detailed route of
-``tp_alloc_route_4``; the stages before were made with the scripts of commit
-``15db636``, whose clock-tree stage has since gained steps that the
+cells first, then the round. The swaps moved 938 cells and met both corners on
+the detailed route's extraction, so the round only took the net of lane 6 up
+again; its route ended with no marker (13.9 minutes at six threads), and no
+miss was left. The final stage, the GDS and the four views followed. The
+stages from the ECO on were started outside make with the make targets'
+commands (``build/tp_alloc/finish2.sh``, not committed), on the detailed route
+of ``tp_alloc_route_4``; the stages before were made with the scripts of
+commit ``15db636``, whose clock-tree stage has since gained steps that the
 allocator does not use (``clock_leaf_reach`` and ``clock_sink_reach`` are
 unset), and whose detailed route stopped on its one marker. Their stamps are
 therefore not written, and ``make tp_alloc-final`` builds them again.

@@ -2,12 +2,12 @@
 Tag Slice: Last RTL Change and Second Pass
 ==========================================
 
-The slice's whole sign-off run ``signoff_a2`` (``runs/tp_slice_route.rst``)
-failed two checks: ``rtl``, which paired no register for two device bits of
-the S2 stage, and clock slew at TT on nine flops of a far leaf. This record
-covers the RTL change that the first called for, the clock-tree step for the
-second, the ECO stage that now repairs by threshold swaps before it reroutes,
-and the slice's second pass from synthesis to its views (run
+The slice's whole sign-off run ``signoff_a2`` (run record Tag Slice Routing
+and Sign-off) failed two checks: ``rtl``, which paired no register for two
+device bits of the S2 stage, and clock slew at TT on nine flops of a far leaf.
+The first called for an RTL change and the second for a clock-tree step. The
+ECO stage now repairs by threshold swaps before it reroutes, and the slice
+went through a second pass from synthesis to its views (run
 ``tp_slice_freeze_1``).
 
 1. RTL change
@@ -127,10 +127,10 @@ setup through that flop from +211.9 to +201.7 ps.
 
 ``tp_slice_freeze_1`` ran the stages from synthesis through the views with
 ``make tp_slice-gds tp_slice-views NUM_CORES=8``. The detailed route's stamp
-was written by hand with the make target's own stamp command: ``drt.tcl``
-was edited while the stage ran, so the run stopped on a missing variable
-after it had saved its database with 0 markers, and the edited script gives
-the same database.
+was written outside make with the make target's own stamp command: ``drt.tcl``
+was edited while the stage ran, so the run stopped on a missing variable after
+it had saved its database with 0 markers, and the edited script gives the same
+database.
 
 A whole sign-off run of it (``build/tp_slice/signoff``, stopped after 21 of
 its checks) passed every check that it reached, ``rtl`` among them, except
@@ -253,11 +253,11 @@ Verdict                             FAIL           OPEN
 - The new leaf buffer for far flops with no leaf of their branch near is not
   written, so the clock slew at TT stays open on four flops.
 - The project's scan shift, flat timing and hold-buffer checks on this
-  database run with the top's (``runs/design_checks.rst``).
+  database run with the top's (run record Design Checks Beyond Sign-off).
 - The ECO stage's swaps were later moved into a script of their own
   (``flow/scripts/threshold.tcl``), which changed the stage's inputs. The
   split stage was run again in a scratch folder on ``tp_slice_freeze_3``'s
   detailed route and gave the same 13,765 instances with the same masters,
   places and orientations, and the same figures (+6.5 ps, +4.6 ps), so the
-  stage's stamp was written again by hand with the make target's stamp
+  stage's stamp was written again outside make with the make target's stamp
   command.

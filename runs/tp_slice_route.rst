@@ -121,9 +121,9 @@ synthesis merged into ``s2_payload[0][51:50]`` from the same source, and
 every register and macro input reported as differing is fed from them.
 equiv (layout against synthesis) and gatesim on both netlists pass. The
 rows below are kept for the pending list, the second as a fault of the
-command. Sign-off refuses to run while both ``tb/pending`` and
-``signoff/pending`` exist (SIGNOFF ERROR), and ``tb/pending`` already holds the
-testbench's row, so the rows are not entered yet.
+command. Sign-off refuses to run while both ``tb/pending`` (since removed)
+and ``signoff/pending`` exist (SIGNOFF ERROR), and ``tb/pending`` already
+held the testbench's row, so the rows are not entered yet.
 
 ::
 
@@ -162,7 +162,7 @@ Hold buffers (own check)          2,255 (9.13%)        1,152 (5.04%)
 
 - Clock slew at TT on 9 flops. A step after the tree that moves a sink far
   from its leaf buffer to the nearest leaf of the same branch would remove
-  it. It was not tried for lack of time.
+  it. It was not tried.
 - rtl, as a fault of the command. Keeping the names of synthesized flops, or
   not merging equal registers, was not tried.
 - The flow's and sign-off's reference registers for port budgets still

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Tag Slice Synthesis Choice by Placed Timing
-==========================================
+===========================================
 
 The first synthesis of the committed slice RTL gave 8,912 cells, of which 8
 are register files and 2,411 flops, with 1,302 um\ :sup:`2` of standard cells

@@ -5,9 +5,9 @@ Tag Slice Clock Tree: Slew and Insertion
 The slice's sign-off run on ``tp_slice_freeze_3`` stayed open on clock slew
 at TT, on four flops of one leaf below bank 0's loop clock gate. The flat
 clock-tree check read 119.7 ps of skew at SS across the die, with the
-allocator's flops about 60 ps later than the slice's. This record gives the
-cause and fix of the slew, the insertion delay that brings the slice's clock
-to the allocator's, and the run that judged both (``tp_slice_tree_1``).
+allocator's flops about 60 ps later than the slice's. The slew was fixed in
+the tree stage, and delay buffers bring the slice's clock to the allocator's.
+Run ``tp_slice_tree_1`` judged both.
 
 1. Clock slew at TT
 ===================
@@ -184,14 +184,14 @@ rest of the loss was not traced.
   database, and no GDS was written.
 - The ECO stage's hold swaps stop on an output port, and the database was
   finished with a copy of ``flow/scripts/threshold.tcl`` that looks the port
-  up when no pin matches. The repository's script still has the fault.
+  up when no pin matches. The fallback has since been committed.
 - The clock-tree check (``scripts/clock_tree.py``) reads a database given on
   its command line through placement estimates, so it was not used for the
   routed figures.
 - Flat timing and the flat skew across the levels were not run, since the
   top has not been rebuilt on the slice's new views.
 - The comments of ``flow/scripts/cts.tcl`` were reworded after the run. The
-  stages were started by hand, so no make stamp was written.
+  stages were started outside make, so no make stamp was written.
 
 Rebuild by make
 ===============

@@ -45,20 +45,20 @@ ECO          +12.4        +3.0       15,092     41 cells to SLVT, 36 nets routed
 The final stage's clock report reads the taps after routing as given in the
 next table, against 23.6 and 19.8 ps in ``tp_top_route_3``.
 
-=============== ========== ==========
-Tap             SS (ps)    FF (ps)
-=============== ========== ==========
-u_slice_0       159.9      108.8
-u_slice_2       161.4      109.6
-clock_tap_west  162.5      111.5
-u_alloc         163.1      110.1
-clock_tap_east  164.4      113.0
-clock_tap_south 165.2      114.1
-u_slice_1       169.9      110.4
-u_slice_3       169.9      110.3
-clock_tap_centre 171.3     110.9
-Spread          11.4       5.4
-=============== ========== ==========
+================ ========== ==========
+Tap              SS (ps)    FF (ps)
+================ ========== ==========
+u_slice_0        159.9      108.8
+u_slice_2        161.4      109.6
+clock_tap_west   162.5      111.5
+u_alloc          163.1      110.1
+clock_tap_east   164.4      113.0
+clock_tap_south  165.2      114.1
+u_slice_1        169.9      110.4
+u_slice_3        169.9      110.3
+clock_tap_centre 171.3      110.9
+Spread           11.4       5.4
+================ ========== ==========
 
 The project's flat clock check on the final databases reads 12.5 ps at SS and
 7.0 ps at FF at the tap buffers' outputs, and passes. The H-tree nets now run

@@ -53,8 +53,8 @@ with these lines, from the project's root (``BUILD_DIR=build/tp_top``,
     GRID_SPICE=1 GRID_BUMPS=build/tp_top_grid/after/bumps.toml $OPENROAD flow/tp_top/grid_drop.tcl
   $PYTHON_EXE flow/tp_top/grid_drop.py build/tp_top_grid/after VDD
 
-A net takes 110 s in OpenROAD and 40 s in the helper. The rebuild removes the
-signal wires, since the stage script runs before routing.
+A net takes 110 s in OpenROAD and 40 s in ``grid_drop.py``. The rebuild
+removes the signal wires, since the stage script runs before routing.
 
 Cause of the Drop
 =================

@@ -3,15 +3,15 @@ Top H-tree Tap Spread after Routing
 ===================================
 
 The tree stage of the top matched the H-tree taps to 7.8 ps at SS and 3.6 ps
-at FF, but the detailed-routed top of the route run read 23.6 ps and 19.8 ps,
-against the specification's 15 ps. Run tp_top_htree_1 routed the H-tree alone
-in the tree stage, at double width and spacing on M6 and M7, and held those
-routes through global and detailed routing. The tree stage then read 6.8 ps
-and 4.4 ps on the extracted wires, and detailed routing finished with no
-violation around the held routes. But the detailed router dropped the held
-nets' own wires, so the routed top has no H-tree wires to extract. The
+at FF, but the detailed-routed top of ``tp_top_route_3`` read 23.6 ps and
+19.8 ps, against the specification's 15 ps. Run tp_top_htree_1 routed the
+H-tree alone in the tree stage, at double width and spacing on M6 and M7, and
+held those routes through global and detailed routing. The tree stage then
+read 6.8 ps and 4.4 ps on the extracted wires, and detailed routing finished
+with no violation around the held routes. But the detailed router dropped the
+held nets' own wires, so the routed top has no H-tree wires to extract. The
 changes were therefore taken out of the flow, and the spread stays open. The
-run started from the stitched top of the route run (``8_stitch``).
+run started from the stitched top of ``tp_top_route_3`` (``8_stitch``).
 
 Cause
 =====
@@ -25,7 +25,7 @@ the signal wires. The east branch, 100 um of M6 in the lower band channel,
 came out 19 ps behind the earliest tap at SS, where global routing had put
 it 1 ps ahead of the others. Its length was as estimated, so the difference
 is the coupling to the signal wires beside it. The lines below are from the
-route run's ``11_drt``.
+``11_drt`` of ``tp_top_route_3``.
 
 .. code-block:: text
 

@@ -67,16 +67,17 @@ tp_top_reset_4  root inverters on the synchronizer    +13.8    0.0        9.9   
 
 In run 4 the worst path no longer starts at the reset.
 
-After the clock tree and global route the reset missed again by 38.2 ps at
-SS, on the trunk to the quota station. Part of it lay before the trunk: the
-synchronizer's output also feeds the scan input of the next flop in chain
-10, and ``repair_design`` had strung that long link through eight buffers with
-the trunk's inverter at their end (150 ps). The ECO round removes those
-buffers and gives the link a buffer of its own beside the flop, but that
-round's database was not used (Top Routing and Sign-off), so the final top
-still has the long link. Its worst setup path at sign-off is not the reset. The gpl log lists the
-fences and their loads (``reset fence south 435 loads``, ``east_middle 133``,
-four to six in each station fence, six loads on the trunk).
+After the clock tree and global route the reset missed again by 38.2 ps at SS,
+on the trunk to the quota station. Part of it lay before the trunk: the
+synchronizer's output also feeds the scan input of the next flop in chain 10,
+and ``repair_design`` had strung that long link through eight buffers with the
+trunk's inverter at their end (150 ps). The ECO round removes those buffers
+and gives the link a buffer of its own beside the flop, but that round's
+database was not used (Top Routing and Sign-off), so the final top still has
+the long link. Its worst setup path at sign-off is not the reset. The gpl log
+lists the fences and their loads (``reset fence south 435 loads``,
+``east_middle 133``, four to six in each station fence, six loads on the
+trunk).
 
 Not checked
 ===========

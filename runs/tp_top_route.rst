@@ -7,9 +7,9 @@ scripted H-tree, global and detailed routing, the ECO stage, the final
 database and the GDS, and then through a whole sign-off run. The partitions
 entered as abstracts written from their global-route databases
 (``TOP_PARTITION_STAGE=grt``), because neither partition had final views when
-the run had to start to finish within the session. The slice's final views
-(ready later, with an identical LEF) replaced its abstract's Liberty for the
-final stage and for sign-off. The allocator stayed an abstract.
+the run started. The slice's final views (ready later, with an identical LEF)
+replaced its abstract's Liberty for the final stage and for sign-off. The
+allocator stayed an abstract.
 
 Clock tree
 ==========
@@ -107,17 +107,18 @@ final           -28.2     -49.1     -2.9      0          0      15,077
 The ECO round repaired setup and hold and built the ``pclk`` tree, and its
 detailed route ended with no marker, but four of its new nets had no wires
 (``FLW-0236``, ``reset_sync_scan_link_net`` first): the edits were made before
-the incremental global route started, so the router never saw those nets.
-A second round started the route before the edits and stopped again with
+the incremental global route started, so the router never saw those nets. A
+second round started the route before the edits and stopped again with
 ``GRT-0703``. A third made the edits first, removed the edited nets' wires,
-started the route and then took one pin of each edited net off and on again
-to mark it. Its detailed route also ended with no marker (672, 178, 6 and 0
-in four iterations, 28 minutes), and again the same four nets had no wires.
-The final database and the GDS were therefore made from the detailed route,
+started the route and then took one pin of each edited net off and on again to
+mark it. Its detailed route also ended with no marker (672, 178, 6 and 0 in
+four iterations, 28 minutes), and again the same four nets had no wires. The
+final database and the GDS were therefore made from the detailed route,
 without the ECO (``12_eco.odb`` is a copy of ``11_drt.odb``). The third
-round's order is the one now in ``flow/tp_top/eco.tcl``; it does not yet
-route new nets, and the ``pclk`` tree belongs in the tree stage, where
-``flow/tp_top/cts.tcl`` now lists ``pclk``'s net for the tree builder (not run).
+round's order is the one then in ``flow/tp_top/eco.tcl`` (since removed); it
+does not yet route new nets, and the ``pclk`` tree belongs in the tree stage,
+where ``flow/tp_top/cts.tcl`` now lists ``pclk``'s net for the tree builder
+(not run).
 
 The worst setup path of the final database runs from the register
 address (``u_apb_clk.access_addr[3]``) through the register decode and read
@@ -153,11 +154,11 @@ cells alone, so their supply pins were never tied. ``drc``, ``lvs``, ``power``,
 its flow had not written yet.
 
 After the allocator's final GDS appeared, the supply pins of the H-tree's
-cells were tied in the final database (the step now in
-``flow/tp_top/final.tcl``), the GDS was streamed again, and the whole run was
-repeated (``build/tp_top/signoff_route2``, with ``--record``). Grid now
-passes. ``power`` and ``ir`` stopped on the allocator's missing sign-off
-report, and ``lvs`` ran and failed:
+cells were tied in the final database (the step then in
+``flow/tp_top/final.tcl``, since removed), the GDS was streamed again, and the
+whole run was repeated (``build/tp_top/signoff_route2``, with ``--record``).
+Grid now passes. ``power`` and ``ir`` stopped on the allocator's missing
+sign-off report, and ``lvs`` ran and failed:
 
 .. code-block:: text
 
@@ -176,8 +177,8 @@ Not checked
   and hold met in the flow (+11.8 ps at SS), was not used: four of its nets
   have no wires.
 - The ``pclk`` tree in the tree stage, the supply tie before ``dont_touch`` in
-  the tree stage, and the edit order of ``flow/tp_top/eco.tcl`` were written
-  after this run's stages and have not been run.
+  the tree stage, and the edit order of ``flow/tp_top/eco.tcl`` (since
+  removed) were written after this run's stages and have not been run.
 - The allocator entered as an abstract of its global-route database, and the
   slice's Liberty was swapped for its final view only for the final stage
   and sign-off; neither partition's final view drove the top's repairs.

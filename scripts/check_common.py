@@ -203,7 +203,7 @@ def write_views(level, stage, database, folder, spef=True, timeout=900):
 # Netlists and parasitics of each level
 # ----------------------------------------------------------------------------
 # Sign-off's output folders of each level: build/LEVEL/signoff, where make
-# signoff writes, and the owners' build/LEVEL/signoff_TAG
+# signoff writes, and any other build/LEVEL/signoff_TAG run
 SIGNOFF_OUT = "build/{level}/signoff*"
 
 

@@ -1,10 +1,6 @@
 # ============================================================================
 # check_floorplan.tcl  Placed partition against floorplan and scan targets
 # ============================================================================
-#
-# Run from the project's root with LEVEL, BUILD_DIR and FLOW_HOME set.
-# CHECK_STAGE names the placed database (7_dpl unless given). The starting
-# utilization is read from the floorplan stage's figures.
 
 set level        $::env(LEVEL)
 set build_dir    $::env(BUILD_DIR)

@@ -1,12 +1,8 @@
 # ============================================================================
 # check_flow.tcl  Constraints, macros and supplies of a placed partition
 # ============================================================================
-#
-# Run from the project's root with LEVEL, BUILD_DIR, FLOW_HOME and
-# DONT_USE_CELLS set, and SIGNOFF_MODE for a sign-off mode. CHECK_STAGE names
-# the database (7_dpl unless given). Reading the constraints already stops
-# on any object that matches nothing.
 
+# Loading stops on any constraint that matches nothing
 source flow/scripts/load.tcl
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "7_dpl"}]
 open_stage $stage

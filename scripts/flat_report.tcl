@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] clock_tree.tcl]
 report_annotation
 
 # ----------------------------------------------------------------------------
-# Parties
+# Partition of each pin
 # ----------------------------------------------------------------------------
 # A pin belongs to its partition copy, to the chip's pins (port) or else to
 # the top's own logic, its port registers included

@@ -1,5 +1,5 @@
 # ============================================================================
-# flat_timing.tcl  Slack of the whole hierarchy at one corner and mode
+# flat_timing.tcl  Slack of the whole hierarchy at one corner
 # ============================================================================
 
 source [file join [file dirname [info script]] flat_load.tcl]

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# handoff_gds.py  Top cell, die box and pin labels of a GDS
+# handoff_gds.py  Top cell, die box and pin labels of GDS
 # ============================================================================
 
 import argparse

@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff_liberty.tcl  Port slack of a netlist or of its Liberty view
+# handoff_liberty.tcl  Port slack of a netlist or its Liberty view
 # ============================================================================
 
 set side $::env(HANDOFF_SIDE)

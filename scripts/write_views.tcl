@@ -39,7 +39,7 @@ write_verilog -remove_cells $physical $::env(CHECK_NETLIST)
 # ----------------------------------------------------------------------------
 # Parasitics from placement
 # ----------------------------------------------------------------------------
-# Clock wires are estimated on M5, as the flow estimates them from the tree on
+# Clock wires on M5, as the partitions' tree stage estimates them
 if {$::env(CHECK_SPEF) ne ""} {
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
