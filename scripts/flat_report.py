@@ -34,6 +34,20 @@ def session(corner, sources, work):
     return code, output, folder / "sta.log", minutes
 
 
+def htree_wires(work):
+    """The H-tree's nets in the top's final database, or None and the reason."""
+    log = work / "htree" / "openroad.log"
+    code, output = run_tool(["openroad", "-no_init", "-no_splash", "-exit", str(ROOT / "scripts/htree_wires.tcl")],
+                            log, SESSION_TIMEOUT_S, {"CHECK_ODB": str(ROOT / "build/tp_top/final.odb")})
+    if code != 0 or not re.search(r"^HTREE END$", output, re.M):
+        return None, f"openroad exit {code}, no complete H-tree listing, see {shown(log)}"
+    nets = re.findall(r"^HNET (\d+) \{(.*?)\} \{(.*?)\} \{(.*?)\} (\S+) (\S+) (\d+) \{(.*?)\} \{(.*?)\}$",
+                      output, re.M)
+    if len(nets) != len(re.findall(r"^HNET ", output, re.M)):
+        return None, f"unparsed HNET lines, see {shown(log)}"
+    return nets, None
+
+
 def parse(output):
     flops = {name: (int(count), float(earliest), float(latest), first, last)
              for name, count, earliest, latest, first, last
@@ -71,7 +85,7 @@ def main():
 
     work = Path(os.path.abspath(args.out))
     tally = Tally("flat_report")
-    tools = missing_tools("sta")
+    tools = missing_tools("sta", "openroad")
     if tools:
         tally.not_run(f"missing {', '.join(tools)}")
         return tally.finish()
@@ -87,6 +101,9 @@ def main():
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, min(args.jobs, len(CORNERS)))) as pool:
         results = dict(zip(CORNERS, pool.map(lambda corner: session(corner, sources, work), CORNERS)))
+    htree, htree_problem = htree_wires(work)
+    if htree_problem:
+        tally.item(False, f"H-tree wires: {htree_problem}")
 
     lines = ["Flat report of the tier partitioner", "", f"Checkout: {commit()}", "Inputs, each level's "
              "final netlist and sign-off's extracted parasitics of each corner:"]
@@ -169,12 +186,28 @@ def main():
                                      f"at {endpoint}" + (", estimate" if memory else ""))
     lines += table(rows, ["Corner", "Launch -> capture", "Endpoints", "Below 0", "Worst (ps)", "Worst endpoint"])
 
+    # H-tree wires
+    lines += ["4. H-tree wires", ""]
+    if htree is None:
+        lines += [f"Not listed: {htree_problem}", ""]
+    else:
+        lines += ["Each net of the H-tree in the top's final database, from the clk pin (level 0) to the tap",
+                  "nets: its driver, the driver's centre (um), its loads and its routed length on each layer (um).",
+                  ""]
+        rows = [[level, net, driver, master.replace("_ASAP7_75t", ""), f"{float(x):.1f}, {float(y):.1f}",
+                 loads, layers, first]
+                for level, net, driver, master, x, y, loads, layers, first in htree]
+        lines += table(rows, ["Level", "Net", "Driver", "Cell", "Place", "Loads", "Routed (um)", "First loads"])
+
     work.mkdir(parents=True, exist_ok=True)
     (work.parent / "flat_report.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     # A complete report is the target's result; the limits that it misses are listed, not failed on
     print(f"flat_report: written to {shown(work.parent / 'flat_report.txt')}, "
           f"{tally.failed} of {tally.passed + tally.failed} items miss their limit")
+    if htree is None:
+        print(f"flat_report: the H-tree wires were not listed: {htree_problem}")
+        return 1
     return 0
 
 

@@ -292,10 +292,255 @@ proc split_slew_nets {} {
   utl::info FLW 241 "$split buffers split the nets over the slew limit"
 }
 
+# ----------------------------------------------------------------------------
+# Clock nets with long wires
+# ----------------------------------------------------------------------------
+# The tree stage times clock wires by estimate, as straight Steiner trees,
+# while the routed wire goes round the macros and through crowded channels.
+# On the allocator's build of tp_alloc_route_11, clkbuf_4_4__f_clk_regs
+# stood in the channel between two memories and drove three leaf buffers
+# above the memory row and four below it over 114 um of wire (75 um of
+# half-perimeter). Extraction read 23 ps from its output to its farthest
+# leaf at SS, against the tree stage's 51 ps of skew over all flops, and its
+# 55 flops came 60 to 70 ps after the block's mean arrival, which set the
+# flat skew of the top.
+#
+# Where a level sets eco_clock_wire_limit (ps at SS), each buffer in the
+# last two levels of the tree (those that drive flops or leaf buffers)
+# whose extracted wire to its farthest load is longer than the limit has
+# its loads grouped: two loads join one group when they stand within
+# eco_clock_group_reach (um) of each other and no macro lies on the line
+# between them. The buffer moves to the centre of its largest group, and
+# each other group gets a copy of the buffer at its own centre, fed from
+# the same net. The tree's dummy loads stay on the buffer. Only a buffer
+# fed by another buffer is split: on tp_alloc_route_11 the two branches
+# below an ICGx1 came 25 to 55 ps later once the gate drove their wires,
+# and clkbuf_4_4__f_clk_regs's flops came 45 ps earlier.
+
+# Late arrival of clk at a pin, rising, at a corner (ps)
+proc clk_pin_arrival {name corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::find_pin $name] vertices] 0]
+  return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise 1] clk $corner]]
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Whether the line between two points (dbu) passes over a macro or its
+# halo; it is sampled every half micron. A channel between two halos holds
+# no cell, and the allocator's leaf buffers on either side of one of 4 um
+# were wired 47 um round the memory row, although the line passed through
+# it.
+proc macro_between {a b boxes} {
+  lassign $a ax ay
+  lassign $b bx by
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set steps [expr {max(1, int((abs($bx - $ax) + abs($by - $ay)) * 2 / $dbu))}]
+  for {set step 0} {$step <= $steps} {incr step} {
+    set x [expr {$ax + ($bx - $ax) * $step / double($steps)}]
+    set y [expr {$ay + ($by - $ay) * $step / double($steps)}]
+    foreach box $boxes {
+      lassign $box x_min y_min x_max y_max
+      if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Buffers of the clk tree below the port, through clock gates, each with its
+# loads: flop clock pins, buffer inputs and the tree's dummy loads
+proc clk_tree_buffers {} {
+  set block [ord::get_db_block]
+  set found {}
+  set front [list [[$block findBTerm clk] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|ICG)} $master]} continue
+        set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+        if {$output eq "NULL" || [set driven [$output getNet]] eq "NULL"} continue
+        lappend next $driven
+        if {[string match BUF* $master]} {
+          lappend found $inst
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+proc clock_load_kind {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match clkload* [$inst getName]]} {
+    return dummy
+  } elseif {[string match BUF* $master]} {
+    return buffer
+  } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} $master]} {
+    return flop
+  }
+  return other
+}
+
+# Buffers to split, each as {instance wire_ps groups}, on extracted parasitics
+proc long_clock_wires {} {
+  global eco_clock_wire_limit eco_clock_group_reach macro_halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set buffers [clk_tree_buffers]
+  set drives_flops [dict create]
+  foreach inst $buffers {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [clock_load_kind $iterm] eq "flop"} {
+        dict set drives_flops $inst 1
+        break
+      }
+    }
+  }
+  set long {}
+  foreach inst $buffers {
+    set net [[$inst findITerm Y] getNet]
+    set loads {}
+    set last_level 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set kind [clock_load_kind $iterm]
+      if {$kind eq "dummy"} continue
+      if {$kind eq "other" || ($kind eq "buffer" && ![dict exists $drives_flops [$iterm getInst]])} {
+        set last_level 0
+        break
+      }
+      lappend loads $iterm
+    }
+    if {!$last_level || [llength $loads] < 2} continue
+
+    # A buffer behind a clock gate stays whole, since the gate would then
+    # drive the long wires itself
+    set feed [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$feed eq "NULL" || ![string match BUF* [[[$feed getInst] getMaster] getName]]} continue
+    set output [clk_pin_arrival "[$inst getName]/Y" slow]
+    set wire [expr {[tcl::mathfunc::max {*}[lmap iterm $loads {clk_pin_arrival [iterm_name $iterm] slow}]] - $output}]
+    if {$wire <= $eco_clock_wire_limit} continue
+
+    # Groups by single linkage
+    set points [lmap iterm $loads {inst_centre [$iterm getInst]}]
+    set group_of [lmap iterm $loads {lindex -1}]
+    set groups 0
+    for {set i 0} {$i < [llength $loads]} {incr i} {
+      if {[lindex $group_of $i] >= 0} continue
+      lset group_of $i $groups
+      set queue [list $i]
+      while {[llength $queue]} {
+        set j [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        for {set k 0} {$k < [llength $loads]} {incr k} {
+          if {[lindex $group_of $k] >= 0} continue
+          set a [lindex $points $j]
+          set b [lindex $points $k]
+          if {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1]) > $eco_clock_group_reach * $dbu
+              || [macro_between $a $b $boxes]} continue
+          lset group_of $k $groups
+          lappend queue $k
+        }
+      }
+      incr groups
+    }
+    if {$groups < 2} continue
+    set members {}
+    for {set g 0} {$g < $groups} {incr g} {
+      set group {}
+      foreach iterm $loads owner $group_of {
+        if {$owner == $g} {
+          lappend group $iterm
+        }
+      }
+      lappend members $group
+    }
+    lappend long [list $inst $wire [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $members]]
+  }
+  return $long
+}
+
+proc group_centre {iterms} {
+  set points [lmap iterm $iterms {inst_centre [$iterm getInst]}]
+  return [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+               [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+}
+
+proc place_at_centre {inst centre} {
+  set box [$inst getBBox]
+  $inst setLocation [expr {[lindex $centre 0] - ([$box xMax] - [$box xMin]) / 2}] \
+                    [expr {[lindex $centre 1] - ([$box yMax] - [$box yMin]) / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# The moved buffers are legalized with the new cells (eco_moved)
+proc split_clock_wires {long} {
+  global eco_moved
+  set block [ord::get_db_block]
+  set copies 0
+  foreach entry $long {
+    lassign $entry inst wire groups
+    set input [[$inst findITerm A] getNet]
+    place_at_centre $inst [group_centre [lindex $groups 0]]
+    dict set eco_moved [$inst getName] 1
+    foreach group [lrange $groups 1 end] {
+      set copy [odb::dbInst_create $block [$inst getMaster] eco_clock_$copies]
+      place_at_centre $copy [group_centre $group]
+      [$copy findITerm A] connect $input
+      set branch [odb::dbNet_create $block eco_clock_${copies}_net]
+      $branch setSigType CLOCK
+      [$copy findITerm Y] connect $branch
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      incr copies
+    }
+    utl::info FLW 310 [format "%s: %.1f ps of wire at SS to %d loads in %d groups, %d copies" \
+      [$inst getName] $wire [llength [concat {*}$groups]] [llength $groups] [expr {[llength $groups] - 1}]]
+  }
+  utl::info FLW 311 "$copies clock buffer copies for [llength $long] long clock wires"
+}
+
 extracted_parasitics $build_dir/11_drt.odb $build_dir/11_drt.spef
 set found [misses]
 utl::info FLW 220 "routed $level: [expr {[llength $found] ? [join $found {, }] : {no misses}}]"
 set marked [marker_nets $build_dir/reports/11_drt.drc.rpt]
+
+# The level's limits for long clock wires, where it sets them
+if {[file exists flow/$level/eco_clock.tcl]} {
+  source flow/$level/eco_clock.tcl
+}
+set long_clocks {}
+set eco_moved [dict create]
+if {[info exists eco_clock_wire_limit]} {
+  set long_clocks [long_clock_wires]
+  utl::info FLW 312 "[llength $long_clocks] clock buffers with over $eco_clock_wire_limit ps of wire at SS and loads in several groups"
+}
 if {[llength $marked]} {
   utl::info FLW 224 "[llength $marked] nets with router markers to route again: [join $marked {, }]"
 }
@@ -345,7 +590,7 @@ if {![info exists eco_split_reach]} {
   set eco_split_reach 20.0
 }
 
-if {[llength $found] || [llength $marked]} {
+if {[llength $found] || [llength $marked] || [llength $long_clocks]} {
   set before [net_shapes]
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -360,6 +605,7 @@ if {[llength $found] || [llength $marked]} {
   if {[info commands eco_edits] ne ""} {
     eco_edits
   }
+  split_clock_wires $long_clocks
   dict for {name pins} [net_shapes] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
     set net [$block findNet $name]
@@ -380,7 +626,7 @@ if {[llength $found] || [llength $marked]} {
   # so that it routes them: split ahead of it, as the level's own edits
   # are, two of the slice's eight new nets were left without wires
   split_slew_nets
-  if {[llength $found]} {
+  if {[llength $found] || [llength $long_clocks]} {
     if {[info commands eco_repair] ne ""} {
       eco_repair
     } else {
@@ -390,12 +636,13 @@ if {[llength $found] || [llength $marked]} {
     }
   }
 
-  # Only new and resized cells move
+  # Only new, resized and moved cells move
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && ![dict exists $eco_moved $name]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

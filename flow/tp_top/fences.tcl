@@ -69,6 +69,11 @@ proc nearest_fence {inst names} {
   return [lindex $nearest 1]
 }
 
+# Whether a placed cell's nets choose its fence: not for an ECO split
+proc fence_votes_apply {inst} {
+  return [expr {![string match eco_split_* [$inst getName]]}]
+}
+
 # Puts each cell that no fence names (logic, port, repair and tie cells) into
 # a fence that holds cells on its signal nets, so that legalization does not
 # push it out of the column or strip that it serves. Every net casts one
@@ -79,7 +84,11 @@ proc nearest_fence {inst names} {
 # stands nearest. A placed cell that gets no vote joins the nearest fence,
 # since the global placer spreads free cells over fenced rows too and the
 # free rows (the channels beside the allocator) may lie out of the
-# legalizer's reach.
+# legalizer's reach. A buffer that the ECO puts half-way along a long net
+# (eco_split_*) joins the nearest fence of all: the fences of its net's
+# cells lie at the net's two ends, and on tp_top_route_7 the one split
+# across the allocator's band joined the east column's fence and moved
+# 66 um from its place, beside its far loads, which left 398 ps of slew.
 proc adopt_into_fences {} {
   set block [ord::get_db_block]
   set by_nets 0
@@ -88,7 +97,8 @@ proc adopt_into_fences {} {
   while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]
+          || ([$inst isPlaced] && ![fence_votes_apply $inst])} continue
       set votes {}
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
