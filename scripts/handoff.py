@@ -284,6 +284,7 @@ def timing_session(level, corner, side, files, work, tag=""):
     env = {"HANDOFF_SIDE": side, "HANDOFF_DESIGN": level, "HANDOFF_LIBS": " ".join(map(str, libraries)),
            "HANDOFF_SDC": str(files[f"sdc_{side}"]), "HANDOFF_NETLIST": str(files["netlist"]),
            "HANDOFF_SPEF": str(files["spef"].get(corner, "")), "HANDOFF_VIEW": str(files["lib"][corner]),
+           "HANDOFF_VIEW_EARLY": str(files["early"][corner]),
            "HANDOFF_WRAPPER": str(files["wrapper"])}
     return sta("scripts/handoff_liberty.tcl", work / f"liberty_{level}_{corner}_{side}{tag}.log", env)
 
@@ -403,8 +404,9 @@ def sources_of(tally, level, pattern, stamp_inputs, top_inputs):
         views = ROOT / "build/tp_top/views"
     files["lef"] = views / f"{level}.lef"
     files["lib"] = {corner: views / f"{level}_{view}.lib" for corner, view in VIEWS.items()}
-    missing = [shown(path) for path in [files["netlist"], files["gds"], files["lef"],
-                                        *files["spef"].values(), *files["lib"].values()] if not path.is_file()]
+    files["early"] = {corner: views / f"{level}_{view}_early.lib" for corner, view in VIEWS.items()}
+    missing = [shown(path) for path in [files["netlist"], files["gds"], files["lef"], *files["spef"].values(),
+                                        *files["lib"].values(), *files["early"].values()] if not path.is_file()]
     if missing:
         tally.not_run(f"{level}: missing {', '.join(missing)}")
         return None
@@ -564,10 +566,12 @@ def main():
         copies = [(files["gds"], f"{level}.gds", "GDS", "-"), (files["lef"], f"{level}.lef", "LEF", "-"),
                   (files["netlist"], f"{level}.v", "netlist", "-")]
         copies += [(files["lib"][corner], f"{level}_{corner}.lib", "Liberty", corner) for corner in VIEWS]
+        copies += [(files["early"][corner], f"{level}_{corner}_early.lib", "Liberty, early arcs", corner)
+                   for corner in VIEWS]
         copies += [(files["spef"][corner], f"{level}_{corner}.spef", "SPEF", corner) for corner in VIEWS]
         for source, name, view, corner in copies:
             shutil.copyfile(source, folder / name)
-            entries.append((name, view + (" (estimate)" if view == "Liberty" else ""), corner, shown(source)))
+            entries.append((name, view + (" (estimate)" if view.startswith("Liberty") else ""), corner, shown(source)))
         for mode in MODES:
             name = f"{level}_{mode}.sdc"
             if (folder / name).is_file():

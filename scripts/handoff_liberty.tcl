@@ -17,7 +17,8 @@ if {$side eq "netlist"} {
   link_design $::env(HANDOFF_DESIGN)
   read_spef $::env(HANDOFF_SPEF)
 } else {
-  read_liberty $::env(HANDOFF_VIEW)
+  read_liberty -max $::env(HANDOFF_VIEW)
+  read_liberty -min $::env(HANDOFF_VIEW_EARLY)
   set cell [get_lib_cells */$::env(HANDOFF_DESIGN)]
   if {![llength $cell]} {
     puts "VIEWCELL none"

@@ -14,7 +14,9 @@ set view_dir          $build_dir/views
 # The shared loaders source this file before they read any library. A stage
 # timed at one corner gets the slow views before its database is read; one
 # that defines the slow and fast corners gets each corner's own views, since
-# the slow view's clock-to-output would hide hold misses at FF.
+# the slow view's clock-to-output would hide hold misses at FF. A Liberty
+# file holds one clock-to-output arc, so each view's early arcs come in a
+# second file, read for the early (min) paths.
 proc read_partition_views {command args} {
   global partition_masters view_dir
   if {[info exists ::partition_views_read]} {
@@ -24,21 +26,14 @@ proc read_partition_views {command args} {
   foreach partition $partition_masters {
     if {[lindex $command 0] eq "define_corners"} {
       foreach corner [lrange $command 1 end] {
-        read_liberty -corner $corner $view_dir/${partition}_$corner.lib
+        read_liberty -corner $corner -max $view_dir/${partition}_$corner.lib
+        read_liberty -corner $corner -min $view_dir/${partition}_${corner}_early.lib
       }
     } else {
-      read_liberty $view_dir/${partition}_slow.lib
+      read_liberty -max $view_dir/${partition}_slow.lib
+      read_liberty -min $view_dir/${partition}_slow_early.lib
     }
   }
-}
-
-# The allocator's timing view has one clock-to-output arc, its late one, so
-# hold repair at FF read paths from its outputs 8.7 ps better than flat
-# timing did (u_quota.entry_data[119]). For repair alone, that instance's
-# early derate is 0.90 in place of the constraints' 0.95, which takes 11 ps
-# off its 220 ps arc at FF. Sign-off's constraints are not touched.
-proc level_flow_constraints {} {
-  set_timing_derate -early -cell_delay 0.90 [get_cells u_alloc]
 }
 
 trace add execution define_corners leave read_partition_views

@@ -28,6 +28,8 @@ partition_odb        = $(BUILD_ROOT)/$(1)/$(call partition_stage_file,$(1)).odb
 partition_has_tree   = $(filter cts grt drt eco,$(call partition_stage,$(1)))
 view_name            = $(1)$(if $(filter lef,$(2)),.lef,_$(2).lib)
 view_file            = $(VIEW_DIR)/$(call view_name,$(1),$(2))
+# A Liberty view comes with its early arcs in a second file
+view_sources         = $(1)/$(call view_name,$(2),$(3))$(if $(filter-out lef,$(3)), $(1)/$(2)_$(3)_early.lib)
 
 # TOP_PARTITION_DEPS= (empty) reads the views or databases as they stand,
 # without bringing the partitions up to date first
@@ -69,9 +71,9 @@ define top_view_rule
 ifeq ($(call partition_stage,$(1)),views)
 $(call view_file,$(1),$(2)): $(if $(TOP_PARTITION_DEPS),$(BUILD_ROOT)/$(1)/views/$(call view_name,$(1),$(2)))
 	@mkdir -p $(VIEW_DIR)
-	@if ! $(STAMP) check $$@ "$(BUILD_ROOT)/$(1)/views/$(call view_name,$(1),$(2))"; then \
-	  cp $(BUILD_ROOT)/$(1)/views/$(call view_name,$(1),$(2)) $$@ && \
-	  $(STAMP) write $$@ "$(BUILD_ROOT)/$(1)/views/$(call view_name,$(1),$(2))"; \
+	@if ! $(STAMP) check $$@ "$(call view_sources,$(BUILD_ROOT)/$(1)/views,$(1),$(2))"; then \
+	  cp $(call view_sources,$(BUILD_ROOT)/$(1)/views,$(1),$(2)) $(VIEW_DIR)/ && \
+	  $(STAMP) write $$@ "$(call view_sources,$(BUILD_ROOT)/$(1)/views,$(1),$(2))"; \
 	fi
 else
 $(call view_file,$(1),$(2)): $(if $(TOP_PARTITION_DEPS),$(1)-$(call partition_stage,$(1)))
