@@ -272,6 +272,44 @@ which keeps signal wires a track away from the branches. Twice the width would
 be an even multiple of the minimum, which the kit's deck refuses on M6 and M7
 (M6.W.3 and M7.W.3).
 
+The H-tree as built in ``tp_top_close_1`` is given in the next table, from
+the ``clk`` pin (level 0) to the tap nets. Lengths are the routed wire of each
+net on each layer, as ``make flat-report`` lists them, and the arrivals are
+those of flat timing at the tap buffers' outputs (``make design-checks``),
+each the midpoint of early and late.
+
+===== =========== ========== ====================== ================ ============= =========
+Level Driver      Cell       Net                    Routed wire (um) SS (ps)       FF (ps)
+===== =========== ========== ====================== ================ ============= =========
+1     root        BUFx16f    ``clock_trunk``        M7 206.7, M6     n/a           n/a
+                                                    13.9
+2     junction,   BUFx16f    ``clock_fork_upper``   M6 2.0           n/a           n/a
+      upper
+2     junction,   BUFx16f    ``clock_fork_lower``   M6 3.0, M2 6.2   n/a           n/a
+      lower
+3     branch      BUFx4 to   six partition and      M6 44.4 to 47.1  n/a           n/a
+                  BUFx8      centre branches        (slices), M7
+                                                    46.7 (centre),
+                                                    M6 8.2 (alloc)
+3     branch      BUFx16f    west, east and south   M6 99.8 to       n/a           n/a
+                             branches               101.5, M7 101.3
+                                                    (south)
+4     tap         BUFx16f    ``u_alloc``            M5 4.0, M3 0.4   174.2         117.9
+4     tap         BUFx16f    ``u_slice_2``,         M5 and M3, 4.7   175.8, 176.2  119.6,
+                             ``u_slice_0``          and 4.4                        120.1
+4     tap         BUFx16f    ``u_slice_1``,         M5 and M3, 4.4   185.3, 185.0  120.2,
+                             ``u_slice_3``          each                           119.8
+4     tap         BUFx16f    west, east, south,     M2 and M3, 0.2   178.3, 178.4, 122.1,
+                             centre regions         to 0.3           181.1, 186.6  122.0,
+                                                                                   124.8,
+                                                                                   120.5
+===== =========== ========== ====================== ================ ============= =========
+
+The taps spread over 12.4 ps at SS and 6.9 ps at FF, against 15 ps. The
+branch buffers' sizes (``BUFx4`` to ``BUFx16f``) were chosen at the tree stage
+to match the taps on the estimate, and after routing the lower slices' taps
+and the centre tap come latest at SS.
+
 Region trees and matching
 -------------------------
 
@@ -651,10 +689,10 @@ spread and the difference between the trees below the taps.
 The arrivals were measured by flat timing of the final databases
 (``tp_top_route_3``, ``tp_slice_freeze_3``, ``tp_alloc_route_10``) with
 sign-off's extraction, each as the midpoint of its early and late arrival,
-and are given in the next table (ps). They and the budgets derived from them
-were not measured again on the databases of ``tp_top_route_7``,
-``tp_slice_tree_3`` and ``tp_alloc_route_11``, whose common insertion target
-moved the top's registers to the partitions' mean arrival.
+and are given in the next table (ps). The arrivals were not measured again
+on later databases, whose common insertion target moved the top's registers
+to the partitions' mean arrival. The closing run's slacks against the budgets
+are given at the end of this section.
 
 ============================================ ============== ==============
 Point                                        SS             FF
@@ -712,6 +750,25 @@ path that meets *B* at FF meets the SS figure with room (for the quotas,
 The partition constraints turn a share *s* into a minimum output delay of
 10 - 40 - *s* ps and a minimum input delay of 10 - *s* ps, both against the
 mean clock arrival.
+
+Flat timing of the closing run (``tp_top_close_1`` with ``tp_slice_close_1``
+and ``tp_alloc_close_1``, ``make design-checks``) reads each crossing against
+these budgets as given in the next table. A slack is the worst over the copies
+of a partition, so every crossing keeps its budget with the slack to spare.
+
+======================== ======== ============ ============== ============== =============
+Path                     *B*, FF  Shares       Hold slack,    Hold slack,    Endpoints
+                         (ps)                  FF (ps)        SS (ps)
+======================== ======== ============ ============== ============== =============
+Slice to top             25.3     30, 5        29.1           67.6           129 a copy
+Slice to allocator       11.6     10, 10       73.7           191.9          18 a copy
+Allocator to top         33.0     15, 18       45.2           91.6           171
+Top to slice             < 0      5, 15        50.4           132.1          116 a copy
+Top to allocator         < 0      5, 15        47.1           152.5          101
+======================== ======== ============ ============== ============== =============
+
+Setup across every crossing is covered by the whole flat reading, whose worst
+path has +9.3 ps at SS in func mode.
 
 Hold buffers
 ------------

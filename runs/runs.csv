@@ -118,3 +118,9 @@ tp_top_route_7,tp_top,eco,13.5,0.0,6.8,,0,2275.1,14397
 tp_slice_tree_3,tp_slice,final,21.9,0.0,9.2,,0,1695.2,10950
 tp_alloc_route_11,tp_alloc,final,15.8,0.0,9.5,,0,4186.1,31808
 tp_top_route_7,tp_top,final,13.5,0.0,6.8,,0,2275.1,14397
+tp_alloc_clock_1,tp_alloc,eco,,,,,,,
+tp_alloc_clock_2,tp_alloc,eco,9.4,0.0,1.2,,,4188.2,31827
+tp_top_split_1,tp_top,eco,15.1,0.0,6.8,,,2275.1,14397
+tp_slice_close_1,tp_slice,final,14.7,0.0,9.6,,0,1696.0,10947
+tp_alloc_close_1,tp_alloc,final,9.3,0.0,5.0,,0,4183.7,31763
+tp_top_close_1,tp_top,final,17.2,0.0,6.4,,0,2292.1,14507
