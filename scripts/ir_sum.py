@@ -16,9 +16,11 @@ LIMIT_PCT = 3.0
 
 
 def read_drop(report, path):
-    """The ir_drop_pct of a sign-off report whose ir check ran, or the reason there is none."""
+    """The ir_drop_pct of a sign-off report whose ir check ran, or the reason there is none.
+
+    An open check is a failed one that the pending list names, and its figure stands."""
     status = report.get("checks", {}).get("ir", {}).get("status")
-    if status not in ("pass", "fail"):
+    if status not in ("pass", "fail", "open"):
         return None, (f"{shown(path)}: the ir check did not run ({status or 'absent'}, "
                       f"verdict {report.get('verdict')})")
     drop = report.get("figures", {}).get("ir_drop_pct")
