@@ -116,3 +116,137 @@ The early arcs are read with ``read_liberty -min`` by the top's flow and by
 the hand-off comparison. Sign-off of the top takes one Liberty file a corner,
 the late one, so its hold checks on paths from the partitions' outputs stay up
 to 24.5 ps optimistic at SS and 11.4 ps at FF. Flat timing covers them.
+
+Results
+=======
+
+The verdicts of the closing run are given in the next table.
+
+============ =============================== ============== ==========================================
+Level        Sign-off folder                 Verdict        Open
+============ =============================== ============== ==========================================
+tp_slice     ``build/tp_slice/signoff_lock`` SIGNOFF PASS   nothing, 29 checks pass
+tp_alloc     ``build/tp_alloc/signoff``      SIGNOFF OPEN   ``ir``, VDD 1.0091% against 1%
+tp_top       ``build/tp_top/signoff``        SIGNOFF OPEN   ``levels``, since the allocator is open
+============ =============================== ============== ==========================================
+
+The allocator's drop is new in this pass. Its worst point lies at
+``clkbuf_0_g_lane[2].u_lane.u_wb_gate.gated_clk`` (42.93, 43.47 um), among
+the tree's delay, gate and root buffers in the channel between lane 2's and
+lane 3's memories, whose short rows one pair of M5 straps feeds at the
+5.4 um pitch. ``tp_alloc_route_11`` read 0.987% at the same kind of spot in
+lane 5's channel, so the grid had 0.013 points to spare before. The fix lies
+in the power grid stage (the slice's 4.32 um pitch, or a strap pair in each
+memory channel) and needs the allocator and the top built again. It was not
+run.
+
+The figures of the timing and the project's own checks are given in the next
+table, before (the databases of ``tp_top_route_7``, ``tp_slice_tree_3`` and
+``tp_alloc_route_11``) and after.
+
+===================================== ================= =================
+Figure                                Before            Closing run
+===================================== ================= =================
+Flat skew at the flops, SS            103.3 ps          54.8 ps
+Flat skew at the flops, FF            85.3 ps           45.8 ps
+Insertion, SS                         545.7 ps          503.5 ps
+Tap spread, SS and FF                 12.0, 6.8 ps      12.4, 6.9 ps
+Allocator's own skew, SS              95.1 ps           54.8 ps
+Flat setup, SS                        +10.8 ps          +9.3 ps
+Flat hold, FF                         +6.8 ps           +6.4 ps
+Sign-off setup, slice, alloc, top     +21.9, +15.8,     +14.7, +9.3,
+                                      +13.5 ps          +17.2 ps
+Sign-off hold, slice, alloc, top      +9.2, +9.5,       +9.6, +5.0,
+                                      +6.8 ps           +6.4 ps
+Top's pins over the slew limit        1                 0
+Static drop, top and summed           1.32%, 2.31%      1.49%, 2.50%
+Static drop, allocator                0.99%             1.01%
+Hold buffers, top                     8.68%             8.97%
+Liberty views against flat, SS        up to 36.3 ps     up to 6.6 ps
+===================================== ================= =================
+
+``make handoff`` passed its 82 items, and ``make handoff-fault`` saw each of
+its four fault cases fail, the moved clock-to-output arc of ``rec_out[0]`` by
+24.8 ps. The clock-slew check had nothing to judge, since no constraint sets a
+clock-path slew limit; sign-off's ``clocks`` check judges the clock slew at
+every level and passes.
+
+Flat Report
+===========
+
+``make flat-report`` ran at ``abe461d`` on the closing run's final databases
+and sign-off's extraction, and read 0 of its 48 items over their limits. Its
+taps, flops and the FF rows of its hold table are the following excerpt; the
+H-tree's wires are given in the Chaudiere-TP Floorplan and Clocking document,
+section H-tree.
+
+::
+
+   Flat report of the tier partitioner
+
+   Checkout: abe461d
+   Inputs, each level's final netlist and sign-off's extracted parasitics of each corner:
+     tp_top    build/tp_top/signoff         final.odb of 2026-12-26 15:00 UTC
+     tp_slice  build/tp_slice/signoff_lock  final.odb of 2026-12-26 13:45 UTC
+     tp_alloc  build/tp_alloc/signoff       final.odb of 2026-12-26 14:01 UTC
+   Mode func, 5% OCV early and late, propagated clocks, one corner a session.
+
+   1. H-tree taps
+
+   Arrival of clk at the output of the tree buffer that drives each tap, in ps.
+
+   ================  =======  =======  ======================
+   Tap               SS (ps)  FF (ps)  Buffer
+   ================  =======  =======  ======================
+   u_slice_0/clk     176.2    120.1    clock_u_slice_0_cell/Y
+   u_slice_1/clk     185.3    120.2    clock_u_slice_1_cell/Y
+   u_slice_2/clk     175.8    119.6    clock_u_slice_2_cell/Y
+   u_slice_3/clk     185.0    119.8    clock_u_slice_3_cell/Y
+   u_alloc/clk       174.2    117.9    clock_u_alloc_cell/Y
+   clock_tap_centre  186.6    120.5    clock_centre/Y
+   clock_tap_west    178.3    122.1    clock_west/Y
+   clock_tap_east    178.4    122.0    clock_east/Y
+   clock_tap_south   181.1    124.8    clock_south/Y
+   spread            12.4     6.9      limit 15
+   ================  =======  =======  ======================
+
+   2. Insertion and skew at the flops
+
+   Clock arrival at every flop's clock pin from the chip's pin, memories and clock gates left out, in ps.
+
+   ======  =====  =====  ========  =========  ====  ===================================================
+   Corner  Clock  Flops  Earliest  Insertion  Skew  Latest flop
+   ======  =====  =====  ========  =========  ====  ===================================================
+   SS      clk    15612  448.7     503.5      54.8  u_alloc/g_lane[2].u_lane.wb_data[57]$_SDFF_PN0_/CLK
+   SS      pclk   90     103.5     109.7      6.2   u_apb_pclk.request_addr[7]$_SDFFE_PN0P_/CLK
+   FF      clk    15612  277.5     323.3      45.8  u_alloc/g_lane[0].u_lane.op_write$_DFF_P_/CLK
+   FF      pclk   90     55.9      61.1       5.1   u_apb_pclk.request_addr[7]$_SDFFE_PN0P_/CLK
+   ======  =====  =====  ========  =========  ====  ===================================================
+
+   Limits: insertion 600 ps and skew 100 ps.
+
+   3. Hold between parties (FF rows)
+
+   ======  ====================  =========  =======  ==========  =====================================================
+   Corner  Launch -> capture     Endpoints  Below 0  Worst (ps)  Worst endpoint
+   ======  ====================  =========  =======  ==========  =====================================================
+   FF      top -> u_alloc        101        0        47.1        u_alloc/quota_credit_q$_SDFF_PN0_/D
+   FF      top -> u_slice_0      116        0        50.4        u_slice_0/s1_payload[0][1]$_DFF_P_/D
+   FF      top -> u_slice_1      116        0        56.8        u_slice_1/s1_payload[0][1]$_DFF_P_/D
+   FF      top -> u_slice_2      116        0        54.4        u_slice_2/s1_payload[0][1]$_DFF_P_/D
+   FF      top -> u_slice_3      116        0        66.4        u_slice_3/s1_payload[0][2]$_DFF_P_/D
+   FF      u_alloc -> port       2          0        281.3       scan_out[9]
+   FF      u_alloc -> top        169        0        45.2        u_quota.entry_data[122]$_SDFFE_PN0P_/D
+   FF      u_slice_0 -> port     2          0        306.0       scan_out[0]
+   FF      u_slice_0 -> top      127        0        29.1        g_port[0].u_middle_out.g_lane[0].lower_q[2]$_DFF_P_/D
+   FF      u_slice_0 -> u_alloc  18         0        73.7        u_alloc/event_q[17]$_SDFF_PN0_/D
+   FF      u_slice_1 -> port     2          0        225.3       scan_out[3]
+   FF      u_slice_1 -> top      127        0        31.4        g_port[1].u_middle_out.g_lane[0].lower_q[2]$_DFF_P_/D
+   FF      u_slice_1 -> u_alloc  18         0        92.1        u_alloc/event_q[34]$_SDFF_PN0_/D
+   FF      u_slice_2 -> port     2          0        360.2       scan_out[5]
+   FF      u_slice_2 -> top      127        0        42.1        g_port[2].u_middle_out.g_lane[0].lower_q[5]$_DFF_P_/D
+   FF      u_slice_2 -> u_alloc  18         0        97.1        u_alloc/event_q[49]$_SDFF_PN0_/D
+   FF      u_slice_3 -> port     2          0        315.6       scan_out[7]
+   FF      u_slice_3 -> top      127        0        50.7        g_port[3].u_middle_out.g_lane[0].lower_q[5]$_DFF_P_/D
+   FF      u_slice_3 -> u_alloc  18         0        87.5        u_alloc/event_q[56]$_SDFF_PN0_/D
+   ======  ====================  =========  =======  ==========  =====================================================
