@@ -17,10 +17,12 @@ which the INFO register reports.
 
 The ports, their protocols and the outcome of every conflict are given in the
 Chaudiere-TP Interfaces document, and the behaviour behind them in the
-Chaudiere-TP Specification. The block is not signed off. The figures below
-come from the final databases of runs ``tp_top_route_7``, ``tp_slice_tree_3``
-and ``tp_alloc_route_11`` and from the sign-off and hand-off runs on them,
-each named where its figure is given.
+Chaudiere-TP Specification. The block is not signed off, because the
+allocator's static drop on ``VDD`` is over its share (section Power). The
+figures below come from the final databases of the closing runs
+``tp_top_close_1``, ``tp_slice_close_1`` and ``tp_alloc_close_1``, which
+``make signoff`` built from an empty ``build/``, and from the sign-off and
+hand-off runs on them, each named where its figure is given.
 
 Outline and Pins
 ================
@@ -32,14 +34,14 @@ The block is a rectangle of 240.192 x 300.240 um (72,115 um\ :sup:`2`, height
 to width 1.250) with its origin at the south-west corner. The LEF view gives
 the outline as its size and closes every routing layer over the block except
 at the pins, so the chip must not route across it. The partitions inside are
-placed as given in the next table (run ``tp_top_route_7``).
+placed as given in the next table (run ``tp_top_close_1``).
 
 ================ ================ =============== =============================
 Instance         x (um)           y (um)          Orientation
 ================ ================ =============== =============================
 u_slice_0        29.6 to 114.7    213.3 to 298.6  R0
 u_slice_2        125.5 to 210.7   213.3 to 298.6  R0
-u_alloc          44.0 to 196.2    121.3 to 204.7  R0
+u_alloc          44.0 to 196.2    121.2 to 204.7  R0
 u_slice_1        29.6 to 114.7    27.3 to 112.6   MX
 u_slice_3        125.5 to 210.7   27.3 to 112.6   MX
 ================ ================ =============== =============================
@@ -49,39 +51,38 @@ Pins
 
 Every signal pin is a rectangle at the die edge, on M4 on the west and east
 edges and on M5 on the south edge. The supply pins are the M9 straps of the
-mesh. The pins of the final database of run ``tp_top_route_7`` are given in
+mesh. The pins of the final database of run ``tp_top_close_1`` are given in
 the next table, with their spans along the edge. Each record port lies in one
 block of pins beside the row of its slice, except for one bit of
 ``rec_in_p0`` at y = 234.7 um and one of ``rec_out_p1`` at y = 89.3 um.
 
-============================== ======= ====== ========================= =======
-Ports                          Count   Edge   Span (um)                 Layer
-============================== ======= ====== ========================= =======
-rec_in_p0                      112     west   y 213.3 to 223.9          M4
-rec_in_p2                      112     west   y 224.0 to 234.6          M4
-rec_in_p1                      112     west   y 102.0 to 112.6          M4
-rec_in_p3                      112     west   y 91.2 to 101.9           M4
-rec_out_p0                     122     east   y 213.3 to 224.9          M4
-rec_out_p2                     122     east   y 225.0 to 236.7          M4
-rec_out_p1                     122     east   y 101.1 to 112.6          M4
-rec_out_p3                     122     east   y 89.4 to 101.0           M4
-quota_valid, quota_data,       34      east   y 148.5 to 151.7          M4
-quota_ready
-apb_*, pclk, presetn           87      south  x 117.2 to 126.1          M5
-clk, rst_n                     2       south  x 120.1 and 125.3         M5
-scan_en, test_mode             2       south  x 59.8 to 59.9            M5
-scan_in, scan_out              24      south  x 2.0 to 157.5            M5
-VDD, VSS                       2       none   44 straps each            M9
-============================== ======= ====== ========================= =======
+==================================== ======= ====== ========================= =======
+Ports                                Count   Edge   Span (um)                 Layer
+==================================== ======= ====== ========================= =======
+rec_in_p0                            112     west   y 213.3 to 223.9          M4
+rec_in_p2                            112     west   y 224.0 to 234.6          M4
+rec_in_p1                            112     west   y 102.0 to 112.6          M4
+rec_in_p3                            112     west   y 91.2 to 101.9           M4
+rec_out_p0                           122     east   y 213.3 to 224.9          M4
+rec_out_p2                           122     east   y 225.0 to 236.7          M4
+rec_out_p1                           122     east   y 101.1 to 112.6          M4
+rec_out_p3                           122     east   y 89.4 to 101.0           M4
+quota_valid, quota_data, quota_ready 34      east   y 148.5 to 151.7          M4
+apb_*, pclk, presetn                 87      south  x 117.2 to 126.1          M5
+clk, rst_n                           2       south  x 120.1 and 125.3         M5
+scan_en, test_mode                   2       south  x 59.8 to 59.9            M5
+scan_in, scan_out                    24      south  x 2.0 to 157.5            M5
+VDD, VSS                             2       none   44 straps each            M9
+==================================== ======= ====== ========================= =======
 
 ``make handoff`` reads the LEF back in OpenROAD and the GDS in KLayout and
 compares them with the final database (size, pins, directions, layers and
 shapes, and each pin's label on its layer inside its shape in the GDS). On
-the views of ``tp_top_route_7`` (``make handoff`` at ``33a196a``) its open
-item names only the Liberty comparison of the Hand-off section and the
-slice's view stamps. The comparison's own output was not kept, so no pin
-count of it is given here. Sign-off's ``lvs`` check of ``tp_top_route_7``
-found every one of the 1,087 ports labelled on its pin.
+the views of the closing runs (``make handoff`` at ``aa27dc4``) the LEF held
+1,087 pins against 1,087 in the database, each with the database's direction,
+layer and shape, and the GDS had 1,087 of 1,087 pins labelled. Sign-off's
+``lvs`` check of ``tp_top_close_1`` also found every one of the 1,087 ports
+labelled on its pin.
 
 Power
 =====
@@ -106,22 +107,27 @@ testbench are given in the next table.
 ============ ========= ============================ ===============================
 Level        Share     Static drop                  Run
 ============ ========= ============================ ===============================
-tp_top       2%        1.31% (VDD), 1.32% (VSS)     ``tp_top_route_7``, sign-off
+tp_top       2%        1.31% (VDD), 1.49% (VSS)     ``tp_top_close_1``, sign-off
                                                     ``build/tp_top/signoff``
-tp_slice     1%        0.73% (VDD), 0.68% (VSS)     ``tp_slice_tree_3``, sign-off
-                                                    ``build/tp_slice/signoff``
-tp_alloc     1%        0.99% (VDD), 0.96% (VSS)     ``tp_alloc_route_11``, sign-off
+tp_slice     1%        0.74% (VDD), 0.68% (VSS)     ``tp_slice_close_1``, sign-off
+                                                    ``build/tp_slice/signoff_lock``
+tp_alloc     1%        1.0091% (VDD), 0.96% (VSS)   ``tp_alloc_close_1``, sign-off
                                                     ``build/tp_alloc/signoff``
-Sum          3%        2.31% (top and allocator)    ``make ir-sum`` on the runs
-                                                    above
+Sum          3%        2.50% (top and allocator)    ``make ir-sum`` at ``abe461d``
+                                                    on the runs above
 ============ ========= ============================ ===============================
 
-Every level meets its share. The top's worst points lie over ``u_slice_2``
-on ``VDD`` and over ``u_slice_0`` on ``VSS``. The block draws 122.8 mW on
-that workload at TT (run ``tp_top_route_7``), of which 108.8 mW are the
-partitions with their memories. The memory macros are estimated at 1.2 mW for
-each ``fakeregfile_128x64`` and 1.5 mW for the ``fakeram_256x64``, 49.5 mW in
-all, so all power and drop figures are estimates.
+The top and the slice meet their shares, and the sum is within 3%. The
+allocator's ``VDD`` drop of 1.0091% (7.06 mV) is over its 1% share, so its
+sign-off is open. Its worst point is a clock buffer in the channel between
+lane 2's and lane 3's memories, where short rows of tree buffers are fed by
+one pair of M5 straps at the 5.4 um pitch. The top's worst points lie over
+``u_slice_2`` on ``VDD`` and at a clock buffer of ``g_port[1].u_middle_in``
+at (27.6, 107.5) um on ``VSS``. The block draws 122.8 mW on that workload at
+TT (run ``tp_top_close_1``), of which 108.7 mW are the partitions with their
+memories. The memory macros are estimated at 1.2 mW for each
+``fakeregfile_128x64`` and 1.5 mW for the ``fakeram_256x64``, 49.5 mW in all,
+so all power and drop figures are estimates.
 
 Clocks
 ======
@@ -154,31 +160,31 @@ Measured tree
 -------------
 
 The flat report (``make flat-report``) times the final netlists of all levels
-with sign-off's extracted parasitics, one corner a session. Its figures on the
-final databases named in the Block section (``make flat-report`` at
-``edb8809``) are given in the next table.
+with sign-off's extracted parasitics, one corner a session, and lists the
+routed wires of every H-tree net. Its figures on the final databases named in
+the Block section (``make flat-report`` at ``abe461d``) are given in the next
+table.
 
 ===================================== ============ ============ ========
 Figure                                SS           FF           Limit
 ===================================== ============ ============ ========
-H-tree tap arrival, earliest          174.2 ps     118.1 ps     n/a
-H-tree tap arrival, latest            186.2 ps     124.8 ps     n/a
-Tap spread                            12.0 ps      6.7 ps       15 ps
-Insertion from the pin to any flop    545.7 ps     361.2 ps     600 ps
-Skew at the flops (clk)               103.3 ps     85.3 ps      100 ps
-Insertion and skew (pclk)             117.8, 8.7   65.1, 7.1    n/a
+H-tree tap arrival, earliest          174.2 ps     117.9 ps     n/a
+H-tree tap arrival, latest            186.6 ps     124.8 ps     n/a
+Tap spread                            12.4 ps      6.9 ps       15 ps
+Insertion from the pin to any flop    503.5 ps     323.3 ps     600 ps
+Skew at the flops (clk)               54.8 ps      45.8 ps      100 ps
+Insertion and skew (pclk)             109.7, 6.2   61.1, 5.1    n/a
 ===================================== ============ ============ ========
 
 The earliest tap is ``u_alloc/clk`` at both corners, and the latest is
-``clock_tap_centre`` at SS and ``clock_tap_south`` at FF. The skew at the
-flops at SS misses its limit by 3.3 ps. Its late end is the allocator's own
-tail (``g_lane[2].u_lane.op_address[0]`` latest) and its early end the top's
-south strip. Every port budget counts from the mean clock arrival at the
-block's registers, so the chip's tree must balance the block's ``clk`` pin
-against the neighbours' registers with that latency and not with the pin
-alone. The top's sign-off run of ``tp_top_route_7``
-(``build/tp_top/signoff``) reports a mean ``clk`` arrival of 432.5 ps at SS
-at its own registers.
+``clock_tap_centre`` at SS and ``clock_tap_south`` at FF. Every figure is
+within its limit. The latest flops are the allocator's at both corners
+(``g_lane[2].u_lane.wb_data[57]`` at SS), and the flops' arrivals at SS span
+448.7 to 503.5 ps. Every port budget counts from the mean clock arrival at
+the block's registers, so the chip's tree must balance the block's ``clk``
+pin against the neighbours' registers with that latency and not with the pin
+alone. The top's sign-off run of ``tp_top_close_1`` (``build/tp_top/signoff``)
+reports a mean ``clk`` arrival of 434.7 ps at SS at its own registers.
 
 Resets
 ======
@@ -213,17 +219,16 @@ registers, with a minimum of 0 ns. Every input is driven by a
 ``BUFx2_ASAP7_75t_R`` and every output sees 4 fF, because the neighbours are
 on-die logic.
 
-=============================== ======== ============ ============ ==============================
-Ports                           Mode     Input delay  Output delay Left inside the block
-=============================== ======== ============ ============ ==============================
-rec_in_p0 to rec_in_p3          func     450 ps                    520 ps to the input station
-rec_out_p0 to rec_out_p3        func                  500 ps       470 ps from the output station
-quota_valid, quota_data         func                  400 ps       570 ps from the quota station
-quota_ready                     func     450 ps                    520 ps to the quota FIFO pop
-apb_p* inputs and outputs       func     4 ns         4 ns         5.97 ns, on pclk
-scan_en, test_mode, scan_in,    shift    4 ns         4 ns         5.97 ns
-scan_out
-=============================== ======== ============ ============ ==============================
+===================================== ======== ============ ============ ==============================
+Ports                                 Mode     Input delay  Output delay Left inside the block
+===================================== ======== ============ ============ ==============================
+rec_in_p0 to rec_in_p3                func     450 ps                    520 ps to the input station
+rec_out_p0 to rec_out_p3              func                  500 ps       470 ps from the output station
+quota_valid, quota_data               func                  400 ps       570 ps from the quota station
+quota_ready                           func     450 ps                    520 ps to the quota FIFO pop
+apb_p* inputs and outputs             func     4 ns         4 ns         5.97 ns, on pclk
+scan_en, test_mode, scan_in, scan_out shift    4 ns         4 ns         5.97 ns
+===================================== ======== ============ ============ ==============================
 
 The figure left inside is the period less the outside delay and 30 ps of setup
 uncertainty. Note that ``quota_ready`` is not registered at the port. It pops
@@ -239,9 +244,10 @@ The hand-off holds one SDC for each level and mode (``LEVEL_func.sdc`` and
 ``LEVEL_shift.sdc``). Each is written by OpenROAD's timer from the project's
 constraints as they are read on the final database with both corners loaded,
 so it contains plain commands and names the reference register of each
-port budget by its clock pin (``-reference_pin``). The top's func SDC counts its
-``clk`` budgets from ``u_apb_clk.access_addr[7]$_SDFFE_PN0P_/CLK`` and its
-``pclk`` budgets from ``u_apb_pclk.request_wdata[29]$_SDFFE_PN0P_/CLK``. Both
+port budget by its clock pin (``-reference_pin``). The top's func SDC of
+``tp_top_close_1`` counts its ``clk`` budgets from
+``g_port[3].u_east.g_lane[0].valid_q$_SDFF_PN0_/CLK`` and its ``pclk``
+budgets from ``u_apb_pclk.u_ack_sync.q$_DFF_P_/CLK``. Both
 modes set 5% OCV early and late on cells and nets, and 10% on the memories,
 whose views are typical only.
 
@@ -260,20 +266,23 @@ Every port keeps its delays in both modes on its own clock, so nothing is left
 unconstrained. The exceptions of the top and their reasons are given in the
 next table.
 
-=============================================== ======= ===========================================
-Exception                                       Mode    Reason
-=============================================== ======= ===========================================
-``set_case_analysis`` on scan_en and test_mode  both    Both are static within a mode.
-multicycle 10 (setup) and 9 (hold) from         func    Scan data moves only at the tester's 10 ns
-scan_in[0] to scan_in[10] and to scan_out[0]            rate, and the SI arcs of the flops ignore
-to scan_out[10]                                         SE, so the clk chains get ten cycles there.
-``set_max_delay 1000 -ignore_clock_latency``    both    Each crossing enters a two-stage
-between clk and pclk, both ways, with                   synchronizer or carries data that a
-``set_false_path -hold``                                synchronized handshake holds steady.
-``set_max_delay 1000 -ignore_clock_latency``    both    Both are asynchronous pins that feed only
-from rst_n and presetn, with                            their own two-stage synchronizers, and the
-``set_false_path -hold``                                bound keeps each wire within one period.
-=============================================== ======= ===========================================
++-------------------------------------------------+---------+---------------------------------------------+
+| Exception                                       | Mode    | Reason                                      |
++=================================================+=========+=============================================+
+| ``set_case_analysis`` on scan_en and test_mode  | both    | Both are static within a mode.              |
++-------------------------------------------------+---------+---------------------------------------------+
+| multicycle 10 (setup) and 9 (hold) from         | func    | Scan data moves only at the tester's 10 ns  |
+| scan_in[0] to scan_in[10] and to scan_out[0]    |         | rate, and the SI arcs of the flops ignore   |
+| to scan_out[10]                                 |         | SE, so the clk chains get ten cycles there. |
++-------------------------------------------------+---------+---------------------------------------------+
+| ``set_max_delay 1000 -ignore_clock_latency``    | both    | Each crossing enters a two-stage            |
+| between clk and pclk, both ways, with           |         | synchronizer or carries data that a         |
+| ``set_false_path -hold``                        |         | synchronized handshake holds steady.        |
++-------------------------------------------------+---------+---------------------------------------------+
+| ``set_max_delay 1000 -ignore_clock_latency``    | both    | Both are asynchronous pins that feed only   |
+| from rst_n and presetn, with                    |         | their own two-stage synchronizers, and the  |
+| ``set_false_path -hold``                        |         | bound keeps each wire within one period.    |
++-------------------------------------------------+---------+---------------------------------------------+
 
 The partitions' SDCs count their port budgets from the mean clock arrival at
 their own registers, with 570 ps of input delay and 600 ps of output delay in
@@ -316,7 +325,8 @@ The chains hold all 15,702 scan flops. The longest chain sets the shift time,
 2,472 cycles of 10 ns. In an Icarus simulation of the final netlists in the
 shift mode, each chain returned a walking one and random bits after its
 length, with the polarity of the table (scan shift check of
-``make design-checks`` on the databases named in the Block section).
+``make design-checks`` at ``abe461d`` on the databases named in the Block
+section).
 
 In a partition, chain 0 takes the flops of the west half and chain 1 those of
 the east half. Within a half the flops of one clock branch (the root or one
@@ -349,8 +359,11 @@ LEF              ``LEVEL.lef``                  abstract with pins, obstructions
                                                 Size, pins, directions, layers and shapes read in
                                                 OpenROAD against the final database.
 Liberty          ``LEVEL_SS.lib``, ``_TT``,     timing model of one corner a file, written in a
-                 ``_FF``                        session of that corner alone. Pins read in
-                                                OpenSTA against the final database.
+                 ``_FF``, and                   session of that corner alone with the
+                 ``LEVEL_SS_early.lib``,        constraints' OCV and the data ports' drivers.
+                 ``_TT_early``, ``_FF_early``   The early arcs are in the second file, which
+                                                is read with ``read_liberty -min``. Pins read
+                                                in OpenSTA against the final database.
 Netlist          ``LEVEL.v``                    sign-off's netlist of the final database, with the
                                                 scan chains stitched
 SPEF             ``LEVEL_SS.spef``, ``_TT``,    sign-off's extraction of the final database. ASAP7
@@ -365,38 +378,33 @@ Each partition's Liberty is compared with the flat timing of its final netlist
 and SPEF at SS and FF. Both sessions read the delivered func SDC without its
 port delays and uncertainty, put all ports at the ideal edge of ``clk``, and
 compare the slack of each port's setup and hold check and of each output's
-late and early arc. The clock pin has no driving cell on either side, because
-the views are written without one and the top drives that pin from an H-tree
-buffer. A difference above 10 ps fails. The results on the views of the final
-databases of ``tp_slice_tree_3`` and ``tp_alloc_route_11`` are given in the
-next table (``make handoff`` at ``33a196a``).
+late and early arc. The view side reads each view with ``read_liberty -max``
+and its early file with ``-min``, as the top's flow does. The clock pin has no
+driving cell on either side, because the views are written without one and
+the top drives that pin from an H-tree buffer. A difference above 10 ps fails.
+The results on the views of the final databases of ``tp_slice_close_1`` and
+``tp_alloc_close_1`` are given in the next table (``make handoff`` at
+``aa27dc4``).
 
-=========== ======= ================ ============== ==================================
+=========== ======= ================ ============== ========================================
 Partition   Corner  Port figures     Over 10 ps     Largest difference
-=========== ======= ================ ============== ==================================
-tp_slice    SS      530              385            +28.9 ps, setup of rec_in[41]
-tp_slice    FF      530              135            +14.8 ps, setup of rec_in[41]
-tp_alloc    SS      486              413            +36.3 ps, setup of cfg_pages_per_way[5]
-tp_alloc    FF      486              307            +17.6 ps, setup of evt_7[5]
-=========== ======= ================ ============== ==================================
+=========== ======= ================ ============== ========================================
+tp_slice    SS      530              0              -6.6 ps, early arc of evt_lane0[1]
+tp_slice    FF      530              0              +8.4 ps, late arc of evt_lane0[1]
+tp_alloc    SS      486              0              +3.0 ps, late arc of quota_data[29]
+tp_alloc    FF      486              0              +2.7 ps, setup of cfg_pages_per_way[4]
+=========== ======= ================ ============== ========================================
 
-All differences above the limit are in the view's favour, and all late arcs
-are within it. The views carry one clock-to-output arc, the late one, which
-hold at the top also reads, so at SS the early arrival of an output is up to
-25 ps later in the view than in the netlist. Of the figures over the limit at
-SS, the setup checks of the inputs are 22 to 36 ps and the hold checks 11 to
-22 ps more lenient than the netlist's, which is the size of the 5% OCV on the
-partition's own clock tree (271 to 373 ps from the pin at SS) that a single
-check value cannot follow. A chip or top that reads the partitions as these
-views therefore sees up to 36 ps more slack than the flat netlist has, and
-must be timed flat until the views are written again. The earlier views of
-``tp_slice_freeze_3`` and ``tp_alloc_route_10`` differed by up to 27.6 and
-32.7 ps at SS.
+Every figure is within the limit. The views of the runs before, written
+without the constraints' OCV and with the late clock-to-output arc alone, were
+up to 28.9 ps (``tp_slice_tree_3``) and 36.3 ps (``tp_alloc_route_11``)
+optimistic at SS.
 
 Each check of ``make handoff`` was shown to fail on a bad input with ``make
 handoff-fault``, which reads a copy of a delivered view with one fault made by
-a case in ``tests/cases``. The cases and the failures seen are given in the
-next table. The delivered view passed each check.
+a case in ``tests/cases``. The cases and the failures seen on the views of the
+closing runs are given in the next table. The delivered view passed each
+check (9 of 9 items).
 
 ========================== ============================== ============================================
 Case                       Fault                          Failure seen
@@ -433,8 +441,8 @@ estimates of the Power section.
 The following was not checked or does not meet its limit:
 
 - Sign-off's DRC deck ran on 155 of the top's 775 windows, drawn by
-  sign-off, and found no marker outside the 17 rules that stock blocks break
-  too, which it does not judge (``tp_top_route_7``). The other windows were
+  sign-off, and found no marker outside the 16 rules that stock blocks break
+  too, which it does not judge (``tp_top_close_1``). The other windows were
   not checked.
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells'
   pins and found no open or short, and no device was extracted.
@@ -446,5 +454,7 @@ The following was not checked or does not meet its limit:
   compared with flat timing.
 - The Liberty views list ``VDD`` and ``VSS`` as input pins without arcs, and
   not as supply pins.
-- The skew at the flops at SS (103.3 ps against 100 ps) and one slew pin of
-  the top (398.3 ps against 320 ps) miss their limits.
+- The allocator's static drop on ``VDD`` (1.0091% against its 1% share in
+  ``tp_alloc_close_1``) misses its limit, and the top's sign-off is open with
+  it. A denser M5 strap pitch or a strap pair in each memory channel would need
+  the allocator built again from its power grid, which was not run.

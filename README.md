@@ -31,9 +31,11 @@ record Closing Run gives in full.
 | tp_alloc | `build/tp_alloc/signoff` | SIGNOFF OPEN | `ir`: VDD drop 1.0091% against 1%, on its pending row (28 checks pass) |
 | tp_top | `build/tp_top/signoff` | SIGNOFF OPEN | `levels`, since the allocator is open (29 checks pass, `drc`, `lvs` and `ir` among them) |
 
-`make design-checks` on these databases passes all 8 of the project's own
-checks, and `make handoff` passes 82 of 82 items. `make ci` from a clean
-clone of `e264f2f`, with an empty home, passed its 7 targets in 13 minutes.
+`make design-checks` at `abe461d` on these databases passes all 8 of the
+project's own checks (clock-slew has nothing to judge, since no constraint
+sets a clock-path slew limit), and `make handoff` passes 82 of 82 items.
+`make ci` from a clean clone of `ce3d063`, with an empty home, passed its 7
+targets in 15 minutes.
 
 **RTL freeze is declared** (Chaudiere-TP Specification, section RTL Freeze):
 later RTL changes need a reason from a report, a review finding or a failing
@@ -90,6 +92,11 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   allocator built again from its power grid and the top after it. It was not
   run in this pass.
 - The top's `levels` check stays open while the allocator is open.
+- The H-tree's branches are not drawn by script, and the taps are not
+  balanced again on extracted parasitics. The tap spread meets its limit
+  without them (12.4 ps at SS, 6.9 ps at FF); holding pre-routed H-tree
+  wires through routing failed in an earlier pass (run record Top H-tree Tap
+  Spread after Routing).
 - Coverage points not reached: the 32-bit count saturation (about 4 x 10^9
   events), the `fill_write` lines used only when `WAYS` is below 16, default
   arms of complete case statements, and an APB acknowledge that is still high
@@ -104,7 +111,8 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
 Each target of the specification is compared with its measured figure in the
 next table. The figures come from the closing run (`tp_slice_close_1`,
 `tp_alloc_close_1`, `tp_top_close_1`, built from `76554ee` and `e264f2f`),
-its sign-off runs and `make design-checks` at `abe461d`.
+its sign-off runs, and `make design-checks`, `make handoff` and `make
+flat-report` on it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -127,8 +135,8 @@ its sign-off runs and `make design-checks` at `abe461d`.
 The test command is `make ci`, which `.ci/run` calls. It runs the model tests,
 the reset simulation, sign-off's design, bench, mutant and coverage checks at
 every level, the slice from RTL through global placement with the floorplan
-and flow checks, and sign-off's early checks on every level. It took 13
-minutes on 15 cores from a clean clone of `e264f2f`.
+and flow checks, and sign-off's early checks on every level. It took 15
+minutes on 15 cores from a clean clone of `ce3d063`.
 
 Other targets:
 
