@@ -156,21 +156,14 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Far sinks
 # ----------------------------------------------------------------------------
-# The tree builder leaves a few flops on a leaf whose buffer stands over
-# 30 um away, and their clock slew then passes 60 ps at TT. Where a level
-# sets clock_sink_reach (um), each flop farther than that from its leaf
-# buffer moves to the nearest leaf buffer below the same root: the clock
-# port's net or a clock gate's output, so that no flop changes branch.
-#
-# A leaf buffer in a macro row reaches a flop on the far side of a macro of
-# that row only around the macro's end, since no horizontal layer crosses
-# it. On the slice, a leaf with six flops 17 to 19.5 um either side of its
-# buffer was routed over 119.8 um, and they read 88.8 ps of slew at TT.
-# Such a flop therefore moves as a far one does, to a leaf on its own side
-# within the reach, and flops that have none get a new leaf buffer of the
-# same size, fed from the old leaf's input. A leaf buffer that stands
-# across a macro from all of its flops first joins the largest group of
-# them, since the tree's dummy loads on a leaf left empty stay in the
+# Where a level sets clock_sink_reach (um), each flop farther than that from
+# its leaf buffer moves to the nearest leaf buffer below the same root (the
+# clock port's net or a clock gate's output), so that no flop changes
+# branch. A flop across a macro of a macro row from its leaf buffer counts
+# as far too, since no horizontal layer crosses the macro: it moves to a
+# leaf on its own side, or gets a new leaf buffer of the same size. A leaf
+# buffer across a macro from all its flops first joins the largest group of
+# them, since the tree's dummy loads on an emptied leaf stay in the
 # resizer's view after they are deleted (ORD-2018 in repair_design).
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -369,13 +362,10 @@ proc move_far_sinks {reach} {
     $crossed $moved $added $worst_before $worst_after $across_before $across_after]
 }
 
-# A leaf buffer can stand far from the flops it drives, most of all once
-# far flops have joined it: on the slice, six flops that moved to a leaf
-# below a clock gate stood 17 to 19.5 um from its buffer, with up to 87.4 ps
-# of slew at TT. Where a level sets clock_leaf_reach (um), a leaf buffer
-# farther than that from the centre of its flops moves to that centre, with
-# the tree's dummy loads on its net, after the flops have moved; the
-# detailed placement below legalizes them.
+# Where a level sets clock_leaf_reach (um), a leaf buffer farther than that
+# from the centre of its flops moves to that centre, with the tree's dummy
+# loads on its net, after the flops have moved. The detailed placement
+# below legalizes them.
 proc move_far_leaves {reach} {
   set block [ord::get_db_block]
   set moved 0

@@ -47,15 +47,11 @@ proc read_constraints {} {
   }
 
   # The flow's own mode leaves scan_en free for the shift paths' hold
-  # repair, and times it against the 1 ns clock. It changes only between
-  # shift (10 ns clock) and capture, and sign-off holds it constant in func,
-  # so its paths get the shift period here; else setup repair chases the
-  # clock gates' enables and gives up hold repair.
-  #
-  # Sign-off holds scan_en constant in both modes, so no hold check starts
-  # from it there. Here its hold repair buffered the shift enable tree,
-  # and the ECO's partial route then stopped on an SE pin without access
-  # (DRT-1231).
+  # repair. It changes only between shift and capture, so its paths get the
+  # 10 ns shift period, else setup repair chases the clock gates' enables.
+  # Sign-off holds it constant, so no hold check starts from it. Hold repair
+  # here buffered the enable tree, and the ECO's route then stopped on an SE
+  # pin without access (DRT-1231).
   if {$::sdc_mode eq "flow"} {
     set_max_delay 10000 -from [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en]

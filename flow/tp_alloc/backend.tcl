@@ -23,7 +23,7 @@ set clock_root_buffer         BUFx12f_ASAP7_75t_L
 set macro_clock_buffer        BUFx6f_ASAP7_75t_L
 set macro_clock_pins          {fakeregfile_128x64 {rclk wclk} fakeram_256x64 {clk}}
 
-# The registers' mean arrival is brought to the slices' insertion target at
+# The registers' mean arrival is brought to the partitions' common insertion target at
 # SS and FF by buffers ahead of the tree, so that the flops of both
 # partition types fall in one span at the top. The skew limit is the
 # allocator's share of the block's skew budget.
@@ -63,7 +63,7 @@ set clock_min_layer           M4
 
 # At 0.25 on M2 and M3 the global router had to route round full gcells in
 # the strips beside the macro row, and sent 182 nets over 10 um out of their
-# way (register read data by 75 um), which cost 300 ps of setup
+# way (register read data among them), which cost 300 ps of setup
 set layer_adjustments         {M2 0.15 M3 0.15 M4 0.05 M5 0.05}
 
 # ----------------------------------------------------------------------------
