@@ -20,7 +20,6 @@ foreach {layer adjustment} $layer_adjustments {
 
 # Misses at either corner on extracted parasitics
 proc misses {} {
-  global hold_margin
   set found {}
   foreach corner {slow fast} {
     if {[set slack [sta::worst_slack -corner $corner -max]] < 0} {
@@ -150,10 +149,8 @@ proc pin_cut_nets {} {
 }
 
 # Nets whose loads extraction reads over the slew limit at either corner.
-# Repair sees a routed net by estimate: on the slice's first build with a
-# common insertion target it found 3 of the 57 pins that extraction read
-# over 320 ps, all on a BUFx24 driving the scan enable of 96 flops, whose
-# wire added 117 ps of delay and 335 ps of slew at FF.
+# Repair sees a routed net by estimate, and missed most of the pins that
+# extraction read over the limit (the scan enable's long wires among them).
 proc slew_violating_nets {} {
   set names {}
   foreach corner {slow fast} {
@@ -296,14 +293,9 @@ proc split_slew_nets {} {
 # Clock nets with long wires
 # ----------------------------------------------------------------------------
 # The tree stage times clock wires by estimate, as straight Steiner trees,
-# while the routed wire goes round the macros and through crowded channels.
-# On the allocator's build of tp_alloc_route_11, clkbuf_4_4__f_clk_regs
-# stood in the channel between two memories and drove three leaf buffers
-# above the memory row and four below it over 114 um of wire (75 um of
-# half-perimeter). Extraction read 23 ps from its output to its farthest
-# leaf at SS, against the tree stage's 51 ps of skew over all flops, and its
-# 55 flops came 60 to 70 ps after the block's mean arrival, which set the
-# flat skew of the top.
+# while the routed wire goes round the macros and through crowded channels,
+# so a buffer in a channel between memories can drive leaves on both sides
+# of the memory row over a long wire and set the skew.
 #
 # Where a level sets eco_clock_wire_limit (ps at SS), each buffer in the
 # last two levels of the tree (those that drive flops or leaf buffers)
@@ -313,9 +305,8 @@ proc split_slew_nets {} {
 # between them. The buffer moves to the centre of its largest group, and
 # each other group gets a copy of the buffer at its own centre, fed from
 # the same net. The tree's dummy loads stay on the buffer. Only a buffer
-# fed by another buffer is split: on tp_alloc_route_11 the two branches
-# below an ICGx1 came 25 to 55 ps later once the gate drove their wires,
-# and clkbuf_4_4__f_clk_regs's flops came 45 ps earlier.
+# fed by another buffer is split, since a clock gate that drove the new
+# wires made its branches later.
 
 # Late arrival of clk at a pin, rising, at a corner (ps)
 proc clk_pin_arrival {name corner} {
@@ -334,10 +325,8 @@ proc inst_centre {inst} {
 }
 
 # Whether the line between two points (dbu) passes over a macro or its
-# halo; it is sampled every half micron. A channel between two halos holds
-# no cell, and the allocator's leaf buffers on either side of one of 4 um
-# were wired 47 um round the memory row, although the line passed through
-# it.
+# halo, sampled every half micron. A channel between two halos holds no
+# cell, and the router takes such a net round the memory row.
 proc macro_between {a b boxes} {
   lassign $a ax ay
   lassign $b bx by

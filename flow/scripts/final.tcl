@@ -30,7 +30,7 @@ if {[info commands final_supplies] ne ""} {
 # port, and together the level's own chains hold every scan flop of the
 # level. No chain may end on a synchronizer's first stage.
 
-# Scan flops whose SI pin, and ports, that a net reaches through buffers
+# Scan flops (by SI pin) and ports that a net reaches through buffers
 proc chain_step {net} {
   set flops {}
   set ports [lmap bterm [$net getBTerms] {$bterm getName}]

@@ -5,25 +5,20 @@
 # Sourced by the partitions' and the top's ECO stages, which define misses,
 # setup_margin and hold_margin.
 
-# The three flavours of a cell share one layout, so a cell that changes
-# flavour keeps its wires and needs no reroute. An ECO stage therefore swaps
-# first, and its round of repair only takes what the swaps leave; they come
-# again after the round, whose reroute can cost setup that its estimate did
-# not see (the allocator's round reported +20.0 ps and its extracted
-# database -11.8 ps on three endpoints).
+# A swap keeps the cell's layout, so it needs no reroute. An ECO stage
+# therefore swaps first, its round of repair takes what the swaps leave,
+# and the swaps come again after the round, whose reroute can cost setup
+# that its estimate did not see.
 #
 # Setup: the logic cells of each path that misses the setup margin at SS
-# plus 5 ps move to SLVT, worst path first, one cell at a time. A swap is
-# undone if hold at FF then falls below the hold margin: whole paths swapped
-# at once took the allocator's hold from +9.9 to +1.2 ps, through the
-# counters' own short paths.
+# plus 5 ps move to SLVT, worst path first, one cell at a time, and a swap
+# is undone if hold at FF then falls below the hold margin (whole paths
+# swapped at once cost the counters' short paths their hold).
 #
 # Hold: once hold misses at FF, the launching flop and the logic cells of
 # each path with less than 2 ps of hold slack move to RVT, one cell at a
-# time, until the path has 2 ps. A swap is undone if setup at SS then falls below its margin or
-# the path gains nothing. On the slice one flop so met the one scan path
-# that missed (-3.6 ps), where the round's hold buffers left the router with
-# a pin that it could not reach (DRT-1231).
+# time, until the path has 2 ps. A swap is undone if setup at SS then falls
+# below its margin or the path gains nothing.
 #
 # Only the data path counts: the clock network that a path lists after its
 # launching flop keeps its flavours, and so does a dont_touch cell.
