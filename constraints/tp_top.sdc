@@ -25,10 +25,8 @@ if {[llength $typical_only]} {
 # ----------------------------------------------------------------------------
 # Ports by interface
 # ----------------------------------------------------------------------------
-set record_inputs  [get_ports {rec_in_* quota_ready}]
-set record_outputs [get_ports {rec_out_* quota_valid quota_data*}]
-set apb_inputs     [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set apb_outputs    [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # Chain 11 shifts on pclk, chains 0 to 10 on clk
 set pclk_chain   11
@@ -100,7 +98,8 @@ if {$::sdc_mode ne "shift"} {
 
 # The flow leaves scan_en free so that repair sees the shift paths. It
 # changes only between shift and capture, also at the pclk flops, which the
-# clk to pclk bound below would otherwise catch.
+# clk to pclk bound below would otherwise catch. load_corners.tcl sets the
+# bound again, but only for the stages from the tree on.
 if {$::sdc_mode eq "flow"} {
   set_max_delay 10000 -from [get_ports scan_en]
 }

@@ -202,9 +202,9 @@ def write_views(level, stage, database, folder, spef=True, timeout=900):
 # ----------------------------------------------------------------------------
 # Netlists and parasitics of each level
 # ----------------------------------------------------------------------------
-# Sign-off's output folders of each level: build/LEVEL/signoff, where make
-# signoff writes, and any other build/LEVEL/signoff_TAG run
-SIGNOFF_OUT = "build/{level}/signoff*"
+# Sign-off's output folders of each level (build/LEVEL/signoff, where make
+# signoff writes, and any other build/LEVEL/signoff_TAG run)
+SIGNOFF_READ = "build/{level}/signoff*"
 
 
 def digest(path):
@@ -239,7 +239,7 @@ def stale_report(level, report, folder):
     return None
 
 
-def signoff_report(level, pattern=SIGNOFF_OUT):
+def signoff_report(level, pattern=SIGNOFF_READ):
     """The newest sign-off report of the level's current final database.
 
     Returns (folder, report, problem); without a current report the problem
@@ -259,7 +259,7 @@ def signoff_report(level, pattern=SIGNOFF_OUT):
     return None, None, first
 
 
-def signoff_views(level, pattern=SIGNOFF_OUT):
+def signoff_views(level, pattern=SIGNOFF_READ):
     """Sign-off's netlist and parasitics of the level's current final database.
 
     Returns ({"netlist": path, corner: spef}, problem).
@@ -320,7 +320,7 @@ class LevelSource:
         return f"{self.level} {self.stage} ({KINDS[self.kind]})"
 
 
-def level_source(level, databases, work, pattern=SIGNOFF_OUT, spef=True):
+def level_source(level, databases, work, pattern=SIGNOFF_READ, spef=True):
     """A level's netlist and parasitics for each corner: sign-off's extraction
     of its final database, else the flow's, else estimated from placement.
 
@@ -355,7 +355,7 @@ def level_source(level, databases, work, pattern=SIGNOFF_OUT, spef=True):
                        {corner: parasitics for corner in ALL_CORNERS}, notes, given), None
 
 
-def flat_sources(databases, work, pattern=SIGNOFF_OUT, corners=CORNERS):
+def flat_sources(databases, work, pattern=SIGNOFF_READ, corners=CORNERS):
     """Netlists and parasitics of every level for a flat session.
 
     Returns (sources, levels, problems). sources maps each corner to

@@ -48,7 +48,7 @@ foreach line [split $setup_log \n] {
   lappend failures "constraints ($::sdc_mode): $heading $pin"
 }
 if {$excused_count} {
-  utl::info FLW 201 "$excused_count pins behind clock gates held open by scan_en excused in shift mode"
+  utl::info FLW 401 "$excused_count pins behind clock gates held open by scan_en excused in shift mode"
 }
 
 # ----------------------------------------------------------------------------
@@ -146,6 +146,6 @@ foreach failure [lrange $failures 0 49] {
   puts "FAIL $failure"
 }
 if {[llength $failures]} {
-  utl::error FLW 200 "check_flow: [llength $failures] failures on $level $stage in mode $::sdc_mode"
+  utl::error FLW 400 "check_flow: [llength $failures] failures on $level $stage in mode $::sdc_mode"
 }
-utl::info FLW 202 "check_flow: $level $stage passes in mode $::sdc_mode"
+utl::info FLW 402 "check_flow: $level $stage passes in mode $::sdc_mode"

@@ -12,8 +12,8 @@ NUM_CORES       ?= 4
 CHECK_JOBS      := $(shell n=$(NUM_CORES); [ $$n -gt 4 ] && n=4; echo $$n)
 
 # Sign-off's output folder of each level, as make signoff writes it, and the
-# folders that the checks read: that one and the owners' signoff_TAG runs.
-# A check takes the newest report of the level's current final database.
+# folders that the checks read (that one and any other signoff_TAG run). A
+# check takes the newest report of the level's current final database.
 SIGNOFF_OUT     ?= build/{level}/signoff
 SIGNOFF_READ    ?= build/{level}/signoff*
 

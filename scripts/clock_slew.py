@@ -10,7 +10,7 @@ import re
 import sys
 from pathlib import Path
 
-from check_common import (ALL_CORNERS, LEVELS, ROOT, SIGNOFF_OUT, Tally, describe,
+from check_common import (ALL_CORNERS, LEVELS, ROOT, SIGNOFF_READ, Tally, describe,
                           flat_environment, flat_sources, level_source, missing_tools,
                           open_clock_gate_libraries, parse_databases, run_tool, shown)
 
@@ -51,7 +51,7 @@ def main():
     parser.add_argument("--database", nargs="*", metavar="LEVEL=ODB",
                         help="database in place of the level's latest one")
     parser.add_argument("--sdc", nargs="*", metavar="LEVEL=SDC", help="constraints in place of the level's own")
-    parser.add_argument("--signoff", default=SIGNOFF_OUT, help="sign-off's output folder of each {level}")
+    parser.add_argument("--signoff", default=SIGNOFF_READ, help="sign-off's output folders of each {level}")
     parser.add_argument("--out", default="build/checks/clock_slew")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()

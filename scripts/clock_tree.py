@@ -10,7 +10,7 @@ import re
 import sys
 from pathlib import Path
 
-from check_common import (CORNERS, LEVELS, PARTITIONS, ROOT, SIGNOFF_OUT, Tally, describe,
+from check_common import (CORNERS, LEVELS, PARTITIONS, ROOT, SIGNOFF_READ, Tally, describe,
                           flat_environment, flat_sources, level_source, missing_tools,
                           open_clock_gate_libraries, parse_databases, run_tool, shown)
 
@@ -138,7 +138,7 @@ def main():
     parser.add_argument("--tap-nets", nargs="*",
                         default=["clock_tap_centre", "clock_tap_west", "clock_tap_east", "clock_tap_south"],
                         help="patterns of the top regions' tap nets")
-    parser.add_argument("--signoff", default=SIGNOFF_OUT, help="sign-off's output folder of each {level}")
+    parser.add_argument("--signoff", default=SIGNOFF_READ, help="sign-off's output folders of each {level}")
     parser.add_argument("--out", default="build/checks/clock_tree")
     args = parser.parse_args()
 

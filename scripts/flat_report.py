@@ -12,7 +12,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-from check_common import (CORNERS, ROOT, SIGNOFF_OUT, Tally, flat_environment, flat_sources,
+from check_common import (CORNERS, ROOT, SIGNOFF_READ, Tally, flat_environment, flat_sources,
                           missing_tools, open_clock_gate_libraries, run_tool, shown)
 
 INSERTION_PS = 600.0
@@ -78,7 +78,7 @@ def commit():
 
 def main():
     parser = argparse.ArgumentParser(description="Flat tap, insertion, skew and crossing-hold report")
-    parser.add_argument("--signoff", default=SIGNOFF_OUT, help="sign-off's output folder of each {level}")
+    parser.add_argument("--signoff", default=SIGNOFF_READ, help="sign-off's output folders of each {level}")
     parser.add_argument("--out", default="build/handoff/flat_report")
     parser.add_argument("--jobs", type=int, default=1)
     args = parser.parse_args()

@@ -10,7 +10,7 @@ import re
 import sys
 from pathlib import Path
 
-from check_common import (CORNERS, ROOT, SIGNOFF_OUT, Tally, describe, flat_environment, flat_sources,
+from check_common import (CORNERS, ROOT, SIGNOFF_READ, Tally, describe, flat_environment, flat_sources,
                           missing_tools, open_clock_gate_libraries, parse_databases, run_tool, shown)
 
 MODES = ("func", "shift")
@@ -91,7 +91,7 @@ def main():
     parser = argparse.ArgumentParser(description="Flat timing of every level's netlist and parasitics")
     parser.add_argument("--database", nargs="*", metavar="LEVEL=ODB",
                         help="database in place of the level's latest one")
-    parser.add_argument("--signoff", default=SIGNOFF_OUT, help="sign-off's output folder of each {level}")
+    parser.add_argument("--signoff", default=SIGNOFF_READ, help="sign-off's output folders of each {level}")
     parser.add_argument("--sdc", default="constraints/tp_top.sdc", help="the top's constraints")
     parser.add_argument("--out", default="build/checks/flat_timing")
     parser.add_argument("--jobs", type=int, default=4)

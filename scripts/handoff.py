@@ -16,7 +16,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-from check_common import (FLOW_HOME, LIB_DIR, ROOT, SIGNOFF_OUT, Tally, digest, kit_libraries, missing_tools,
+from check_common import (FLOW_HOME, LIB_DIR, ROOT, SIGNOFF_READ, Tally, digest, kit_libraries, missing_tools,
                           open_clock_gate_libraries, read_report, run_tool, shown, signoff_report, stale_report)
 
 LEVELS = ("tp_top", "tp_slice", "tp_alloc")
@@ -434,7 +434,7 @@ def sources_of(tally, level, pattern, stamp_inputs, top_inputs):
 def main():
     parser = argparse.ArgumentParser(description="Hand-off views of every level, read back and compared")
     parser.add_argument("--out", default="build/handoff")
-    parser.add_argument("--signoff", default=SIGNOFF_OUT, help="sign-off's output folders of each {level}")
+    parser.add_argument("--signoff", default=SIGNOFF_READ, help="sign-off's output folders of each {level}")
     parser.add_argument("--stamp-inputs", nargs="*", default=[], metavar="LEVEL=FILES",
                         help="the inputs that the views' stamps cover, as make lists them")
     parser.add_argument("--fault", nargs="*", help="cases of tests/cases, each a view with one fault")

@@ -8,7 +8,7 @@ import os
 import sys
 from pathlib import Path
 
-from check_common import LEVELS, SIGNOFF_OUT, Tally, read_report, shown, signoff_report
+from check_common import LEVELS, SIGNOFF_READ, Tally, read_report, shown, signoff_report
 
 # The drops of the two levels add, and each report gives its worst rail, so
 # the sum can only overstate the drop of one rail
@@ -31,7 +31,7 @@ def read_drop(report, path):
 
 def main():
     parser = argparse.ArgumentParser(description="Sum of the top's and the worst partition's static drop")
-    parser.add_argument("--signoff", default=SIGNOFF_OUT, help="sign-off's output folders of each {level}")
+    parser.add_argument("--signoff", default=SIGNOFF_READ, help="sign-off's output folders of each {level}")
     parser.add_argument("--report", nargs="*", metavar="LEVEL=JSON",
                         help="sign-off report in place of the level's own, whatever database it names")
     args = parser.parse_args()

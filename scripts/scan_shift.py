@@ -11,7 +11,7 @@ import re
 import sys
 from pathlib import Path
 
-from check_common import (FLOW_HOME, LEVELS, PARTITIONS, ROOT, SIGNOFF_OUT, STITCHED, Tally, level_source,
+from check_common import (FLOW_HOME, LEVELS, PARTITIONS, ROOT, SIGNOFF_READ, STITCHED, Tally, level_source,
                           missing_tools, parse_databases, run_tool, shown)
 
 CLOCK_PORTS = ("clk", "pclk")
@@ -631,7 +631,7 @@ def main():
                         help="database in place of the level's latest stitched one")
     parser.add_argument("--netlist", nargs="*", metavar="LEVEL=V",
                         help="netlist in place of the level's database")
-    parser.add_argument("--signoff", default=SIGNOFF_OUT, help="sign-off's output folder of each {level}")
+    parser.add_argument("--signoff", default=SIGNOFF_READ, help="sign-off's output folders of each {level}")
     parser.add_argument("--out", default="build/checks/scan_shift")
     parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()

@@ -34,9 +34,8 @@ set region_delay_limit        8
 set region_delay_sizes        {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
                                BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
-# pclk's tree where the ECO builds it
-set pclk_leaf_buffer          BUFx8_ASAP7_75t_L
-set pclk_group_size           24
+# Partitions' common insertion target at SS
+set partition_insertion       275.2
 
 # Region trees below the top's taps
 set clock_buffers             {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -51,10 +50,8 @@ set setup_margin              0.0
 set hold_margin               10.0
 
 # Slew and capacitance are repaired 15% below their limits at the tree,
-# global route and ECO. With none, the routed top of tp_top_route_5 had 11
-# pins over the slew limit, and six remained after the ECO's round on nets
-# that the round's estimate took as met, the worst a BUFx2 driving one
-# allocator pin about 100 um away at 360.8 ps against 320 ps.
+# global route and ECO, because the routed slew of long nets exceeds the
+# estimate that repair works on
 set repair_design_options     {-slew_margin 15 -cap_margin 15}
 
 # ----------------------------------------------------------------------------

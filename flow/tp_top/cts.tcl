@@ -189,16 +189,11 @@ estimate_parasitics -placement
 # A region's registers fall into groups that the tree builder balances only
 # coarsely: those that a leaf net of the region tree clocks directly, and
 # those below each station lane's clock gate, whose own tree comes on top of
-# the gate's delay and differs in depth from gate to gate. At the estimate
-# of tp_top_route_5 the groups' mean arrivals at SS spread over 62 ps in the
-# centre region and 65 ps in the west, each group within 2 ps, and the flat
-# reading of the routed block found the latest gated lanes 45 ps behind the
-# rest. Each group that stands more than half a step before its region's
-# latest group goes behind one more buffer, a direct group at its registers'
-# centre and a gated group ahead of its gate's clock pin, until every group
-# is within half a step of the latest. Each region's latest group is taken
-# once, before any buffer is added: taken again at every step, it rose by
-# about 12 ps a step, as a group just short of the mark went past it.
+# the gate's delay. Each group more than half a step before its region's
+# latest group goes behind one more buffer (at its registers' centre, or
+# ahead of its gate's clock pin). The latest group is taken once, before any
+# buffer is added. Taken again at every step, the mark would climb as each
+# delayed group passed it.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
@@ -268,12 +263,8 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # A region tree is far shallower than a partition's, so each region gets a
 # chain of buffers after its tap until its registers' mean arrival reaches
-# the partitions' common insertion target, the mean arrival after the clk
-# pin that both partitions' tree stages aim at. The midpoint of the
-# partitions' views' latest insertions, the aim before, stood 20 to 37 ps
-# above the partitions' means, and the top's registers came late.
-set partition_insertion 275.2
-
+# the partitions' common insertion target (partition_insertion), the mean
+# arrival after the clk pin that both partitions' tree stages aim at.
 proc delay_region {tap master} {
   set block [ord::get_db_block]
   set tap_net [$block findNet clock_tap_$tap]
@@ -405,12 +396,10 @@ foreach name $htree_cells {
 }
 
 # H-tree wires at the minimum width and twice the spacing of their layers.
-# After the first detailed route the taps, matched to 7.8 ps on the
-# estimate, spread 23.6 ps at SS, partly from signal wires at minimum space
-# beside the branches; the wider space lowers that coupling. Twice the width
-# broke the deck's rule that an M6 vertical or M7 horizontal wire may not be
-# an even multiple of the minimum width (M6.W.3), and the minimum width is
-# also the one that the tree's estimate uses.
+# The wider space lowers the coupling from signal wires beside the branches,
+# which spreads the routed taps. A doubled width would break the deck's rule
+# against M6 vertical and M7 horizontal wires at an even multiple of the
+# minimum width (M6.W.3).
 set tech [$db getTech]
 set ndr_widths {}
 set ndr_spacings {}

@@ -23,7 +23,7 @@ proc fill_fences {} {
   set prefixes {}
   dict for {name names} $fence_members {
     if {[$block findGroup $name] eq "NULL"} {
-      utl::error FLW 201 "no fence $name in the database"
+      utl::error FLW 320 "no fence $name in the database"
     }
     foreach prefix $names {
       lappend prefixes $prefix $name
@@ -46,7 +46,7 @@ proc fill_fences {} {
   }
   dict for {name names} $fence_members {
     if {![dict exists $members $name]} {
-      utl::error FLW 202 "fence $name names no cell"
+      utl::error FLW 321 "fence $name names no cell"
     }
   }
 }
@@ -69,7 +69,9 @@ proc nearest_fence {inst names} {
   return [lindex $nearest 1]
 }
 
-# Whether a placed cell's nets choose its fence: not for an ECO split
+# A placed ECO split buffer (eco_split_*) joins the nearest fence of all.
+# The fences of its net's cells lie at the net's two ends, and a vote would
+# move it beside its far loads.
 proc fence_votes_apply {inst} {
   return [expr {![string match eco_split_* [$inst getName]]}]
 }
@@ -84,11 +86,7 @@ proc fence_votes_apply {inst} {
 # stands nearest. A placed cell that gets no vote joins the nearest fence,
 # since the global placer spreads free cells over fenced rows too and the
 # free rows (the channels beside the allocator) may lie out of the
-# legalizer's reach. A buffer that the ECO puts half-way along a long net
-# (eco_split_*) joins the nearest fence of all: the fences of its net's
-# cells lie at the net's two ends, and on tp_top_route_7 the one split
-# across the allocator's band joined the east column's fence and moved
-# 66 um from its place, beside its far loads, which left 398 ps of slew.
+# legalizer's reach.
 proc adopt_into_fences {} {
   set block [ord::get_db_block]
   set by_nets 0

@@ -49,7 +49,7 @@ set die_width    [expr {$core_width + 2 * $core_margin}]
 
 set ratio [expr {$die_height / $die_width}]
 if {$ratio < 1.0 || $ratio > $max_aspect + 1e-9} {
-  utl::error FLW 210 [format "die height to width %.3f lies outside 1.0 to %.2f" $ratio $max_aspect]
+  utl::error FLW 330 [format "die height to width %.3f lies outside 1.0 to %.2f" $ratio $max_aspect]
 }
 
 initialize_floorplan -site asap7sc7p5t \
@@ -104,9 +104,9 @@ set channels [dict create \
   band_north   [expr {$slice0_y0 - $alloc_y1}] \
   band_south   [expr {$alloc_y0 - $slice1_y1}]]
 dict for {name width} $channels {
-  utl::info FLW 211 [format "channel %-12s %6.2f um" $name $width]
+  utl::info FLW 331 [format "channel %-12s %6.2f um" $name $width]
   if {$width > $channel_limit + 1e-6} {
-    utl::error FLW 212 [format "channel %s is %.2f um, over %.1f um" $name $width $channel_limit]
+    utl::error FLW 332 [format "channel %s is %.2f um, over %.1f um" $name $width $channel_limit]
   }
 }
 
@@ -141,7 +141,7 @@ dict for {name box} $fence_boxes {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value)}}]
   odb::dbGroup_create $region $name
-  utl::info FLW 213 [format "fence %-12s %8.2f %8.2f %8.2f %8.2f" $name \
+  utl::info FLW 333 [format "fence %-12s %8.2f %8.2f %8.2f %8.2f" $name \
     {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {$value / $dbu}}]]
 }
 fill_fences

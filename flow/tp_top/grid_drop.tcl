@@ -2,11 +2,6 @@
 # grid_drop.tcl  Top grid static drop for design, not sign-off
 # ============================================================================
 
-# A tool for sizing the grid. It reads the resistances, powers and source
-# points in the same way as sign-off's own IR step, so that the two can be
-# compared, and writes each net's voltages and currents, with its SPICE deck
-# for grid_drop.py when GRID_SPICE is set.
-
 set build_dir $::env(BUILD_DIR)
 set out_dir   $::env(GRID_OUT)
 set nets      [expr {[info exists ::env(GRID_NETS)] ? $::env(GRID_NETS) : {VDD VSS}}]

@@ -30,36 +30,8 @@ set eco_setup_aim      0.0
 set eco_repair_options {}
 
 proc eco_edits {} {
-  global clock_root_buffer pclk_leaf_buffer pclk_group_size reset_sync_stage scan_port_buffer
+  global reset_sync_stage scan_port_buffer
   set block [ord::get_db_block]
-
-  # pclk gets a small tree of its own here if the tree stage left its
-  # registers on the pin: a root buffer at their centre and one leaf buffer
-  # for each group of registers taken in x order. The tree builder crashed on
-  # the routed database (signal 11), so the tree is placed by script.
-  set pclk_net [[$block findBTerm pclk] getNet]
-  set pclk_sinks [lmap iterm [$pclk_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $pclk_sinks] > 1} {
-    set points [lsort -integer -index 0 [lmap iterm $pclk_sinks {
-      concat [box_centre [[$iterm getInst] getBBox]] [list $iterm]
-    }]]
-    lassign [lindex $points [expr {[llength $points] / 2}]] root_x root_y
-    foreach iterm $pclk_sinks {
-      $iterm disconnect
-    }
-    set pclk_root [add_clock_buffer pclk_root $clock_root_buffer $pclk_net pclk_root_net $root_x $root_y]
-    set groups [expr {([llength $points] + $pclk_group_size - 1) / $pclk_group_size}]
-    for {set index 0} {$index < $groups} {incr index} {
-      set members [lrange $points [expr {$index * $pclk_group_size}] [expr {($index + 1) * $pclk_group_size - 1}]]
-      set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
-      set leaf [add_clock_buffer pclk_leaf_$index $pclk_leaf_buffer $pclk_root pclk_leaf_${index}_net $x $y]
-      foreach member $members {
-        [lindex $member 2] connect $leaf
-      }
-    }
-    utl::info FLW 228 "pclk tree: [llength $points] registers on $groups leaf buffers"
-  }
 
   # The reset synchronizer's output net also carries its scan link, and the
   # buffers that repair put on that net ran the reset out to the far SI pin

@@ -1,5 +1,5 @@
 # ============================================================================
-# htree.tcl  Clock H-tree of the top, built and matched by script
+# htree.tcl  Top clock H-tree, built and matched by script
 # ============================================================================
 
 proc to_dbu {value} {

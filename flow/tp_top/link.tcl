@@ -1,5 +1,5 @@
 # ============================================================================
-# link.tcl  Top netlist linked to the kit and the partition abstracts
+# link.tcl  Top netlist linked to the kit and partition abstracts
 # ============================================================================
 
 source flow/scripts/load.tcl

@@ -2,16 +2,6 @@
 # reset_tree.tcl  Synchronized reset on planned repeaters
 # ============================================================================
 
-# Flat synthesis leaves the synchronized rst_n as one net and a few shared
-# inverters, which reach the south strip, the quota station, every station
-# column and the partitions' rst_n pins. The family is rebuilt here. One
-# inverter on the synchronizer drives the strip's own fence driver and a
-# trunk of repeaters at planned points in the central channel and the band
-# channels, and each remote fence gets one driver fed from the repeater
-# that the plan names for it. After global placement a fence net with many
-# loads is split into groups by place. Only buffers and inverters change,
-# so the reset edges stay as specified.
-
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -111,6 +101,8 @@ proc place_repeater {inst x y} {
   utl::error FLW 245 "no free site for the reset repeater [$inst getName]"
 }
 
+# Only buffers and inverters are replaced, and every load keeps the
+# polarity that the old cells gave it
 proc build_reset_tree {sync_name buffer_master inverter_master} {
   set block [ord::get_db_block]
   set db    [ord::get_db]

@@ -184,16 +184,3 @@ tp_top-bumps: tp_top-pdn
 
 tp_top-signoff: tp_top-gds macro-libs
 	signoff run signoff/tp_top.toml -j $(CORES_tp_top) --out $(TOP_DIR)/signoff
-
-# ----------------------------------------------------------------------------
-# Picture and early sign-off
-# ----------------------------------------------------------------------------
-.PHONY: tp_top-image
-tp_top-image: tp_top-dpl
-	BUILD_DIR=$(TOP_DIR) $(OPENROAD_EXE) -no_init -no_splash -exit \
-	  -log $(TOP_DIR)/logs/image.log flow/tp_top/image.tcl
-	$(PYTHON_EXE) flow/tp_top/image.py $(TOP_DIR)/7_dpl.boxes $(TOP_DIR)/tp_top_placed.png
-
-.PHONY: tp_top-early
-tp_top-early: tp_top-dpl
-	signoff run signoff/tp_top.toml --early $(TOP_DIR)/7_dpl.odb --out $(TOP_DIR)/early
