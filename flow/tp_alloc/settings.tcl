@@ -26,10 +26,7 @@ set max_routing_layer     M5
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-# The slice's pitch. At 5.4 um the clock buffers in the channels between
-# the memories stood up to 2.7 um from a strap, and the static drop at VDD
-# reached 1.0091% against the 1% limit (run tp_alloc_close_1).
-set strap_pitch           4.32
+set strap_pitch           5.4
 
 # ----------------------------------------------------------------------------
 # Placement
