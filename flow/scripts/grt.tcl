@@ -9,6 +9,11 @@ if {[file exists flow/$level/hooks.tcl]} {
 }
 open_stage 9_cts 1
 
+# Level steps ahead of the route
+if {[info commands grt_edits] ne ""} {
+  grt_edits
+}
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {

@@ -1,0 +1,163 @@
+# ============================================================================
+# hooks.tcl  Allocator steps in the shared routing stages
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Channel straps
+# ----------------------------------------------------------------------------
+# The rows of a channel between two memories end at the halos, and their
+# rails are fed only by the straps that cross the channel. Where an end of
+# a channel's rows lies further than channel_strap_reach from a strap pair,
+# a pair is added there, as a copy of the channel's own pair with its vias.
+# The pairs come after placement, so that the placement and tree of the
+# main grid stand (the whole grid at a finer pitch moved the placement and
+# cost 60 ps of setup at global route).
+set channel_strap_reach 1.5
+
+proc channel_spans {} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set halo  [expr {round($macro_halo * $dbu)}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box xMax]]
+    }
+  }
+  set boxes [lsort -integer -index 0 $boxes]
+  set spans {}
+  foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+    set start [expr {[lindex $left 1] + $halo}]
+    set end   [expr {[lindex $right 0] - $halo}]
+    if {$end - $start >= $dbu} {
+      lappend spans [list $start $end]
+    }
+  }
+  return $spans
+}
+
+# M5 strap boxes of a supply net, as {xMin xMax}
+proc supply_straps {net} {
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  return [lsort -integer -index 0 $straps]
+}
+
+# Whether an M5 box from x0 to x1, the die's height, keeps its spacing to
+# every signal pin on M5
+proc clear_of_pins {x0 x1 gap} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M5" && $x1 + $gap > [$box xMin] && $x0 - $gap < [$box xMax]} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# A copy of a strap, with its vias and pin, moved by dx
+proc copy_strap {net strap dx} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  lassign $strap x0 x1
+  set swire [lindex [$net getSWires] 0]
+  set copies {}
+  foreach box [$swire getWires] {
+    if {[$box xMin] < $x0 || [$box xMax] > $x1} continue
+    if {[$box isVia]} {
+      # The rails' own M1 to M2 vias stay where they are
+      set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+      if {[string match VIA12* [$via getName]]} continue
+      lassign [$box getViaXY] x y
+      lappend copies [list via $via [expr {$x + $dx}] $y]
+    } elseif {[[$box getTechLayer] getName] eq "M5"} {
+      lappend copies [list wire [$box getTechLayer] [expr {[$box xMin] + $dx}] [$box yMin] \
+                        [expr {[$box xMax] + $dx}] [$box yMax]]
+    }
+  }
+  foreach copy $copies {
+    if {[lindex $copy 0] eq "wire"} {
+      lassign $copy kind layer bx0 by0 bx1 by1
+      odb::dbSBox_create $swire $layer $bx0 $by0 $bx1 $by1 STRIPE
+    } else {
+      lassign $copy kind via x y
+      odb::dbSBox_create $swire $via $x $y STRIPE
+    }
+  }
+
+  # The strap is a supply pin, as the grid's own straps are
+  set bterm [lindex [$net getBTerms] 0]
+  set bpin  [lindex [$bterm getBPins] 0]
+  foreach box [$bpin getBoxes] {
+    if {[$box xMin] == $x0 && [$box xMax] == $x1} {
+      odb::dbBox_create $bpin [$box getTechLayer] [expr {[$box xMin] + $dx}] [$box yMin] \
+        [expr {[$box xMax] + $dx}] [$box yMax]
+    }
+  }
+  return [expr {[llength $copies] - 1}]
+}
+
+proc grt_edits {} {
+  global channel_strap_reach
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set reach [expr {round($channel_strap_reach * $dbu)}]
+  set vss   [$block findNet VSS]
+  set vdd   [$block findNet VDD]
+  set gap   [[[ord::get_db_tech] findLayer M5] getSpacing]
+  set added 0
+
+  # A pair is VSS then VDD, 192 nm apart, on the grid's 48 nm steps
+  foreach span [channel_spans] {
+    lassign $span start end
+    set pairs {}
+    foreach strap [supply_straps $vss] {
+      if {[lindex $strap 0] >= $start && [lindex $strap 0] + 312 <= $end} {
+        lappend pairs [lindex $strap 0]
+      }
+    }
+    if {![llength $pairs]} {
+      utl::warn FLW 340 "channel [expr {$start / double($dbu)}] to [expr {$end / double($dbu)}] um holds no strap pair"
+      continue
+    }
+    set ends {}
+    if {[lindex $pairs 0] - $start > $reach} {
+      lappend ends [list [lindex $pairs 0] [expr {$start + 48}] 48]
+    }
+    if {$end - ([lindex $pairs end] + 312) > $reach} {
+      lappend ends [list [lindex $pairs end] [expr {$end - 312 - 48}] -48]
+    }
+    foreach entry $ends {
+      lassign $entry source aim step
+      set steps [expr {($aim - $source) / 48.0}]
+      set place [expr {$source + 48 * int($step > 0 ? ceil($steps) : floor($steps))}]
+      while {![clear_of_pins $place [expr {$place + 312}] $gap] && abs($place - $aim) < $reach} {
+        incr place $step
+      }
+      if {![clear_of_pins $place [expr {$place + 312}] $gap]} {
+        utl::warn FLW 341 "no place clear of the pins for a strap pair near [expr {$aim / double($dbu)}] um"
+        continue
+      }
+      set dx [expr {$place - $source}]
+      set vias [copy_strap $vss [list $source [expr {$source + 120}]] $dx]
+      incr vias [copy_strap $vdd [list [expr {$source + 192}] [expr {$source + 312}]] $dx]
+      utl::info FLW 342 [format "strap pair at %.3f um in the channel %.3f to %.3f um, %d vias" \
+        [expr {$place / double($dbu)}] [expr {$start / double($dbu)}] [expr {$end / double($dbu)}] $vias]
+      incr added
+    }
+  }
+  utl::info FLW 343 "$added strap pairs added in the memory channels"
+}
