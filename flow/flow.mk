@@ -9,8 +9,9 @@ FLOW_HOME      ?= /opt/orfs/flow
 OPENROAD_EXE   ?= openroad
 NUM_CORES      ?= 4
 
-# Threads of each level's OpenROAD runs. A run repeats exactly only at the
-# same count, so each level's count is fixed here; NUM_CORES serves the rest.
+# Threads of each level's OpenROAD runs, fixed here because a run can repeat
+# only at the same count. The allocator's routed stages differ slightly even
+# then (run record Allocator Static Drop). NUM_CORES serves the rest.
 CORES_tp_slice ?= 4
 CORES_tp_alloc ?= 6
 CORES_tp_top   ?= 8

@@ -124,3 +124,10 @@ tp_top_split_1,tp_top,eco,15.1,0.0,6.8,,,2275.1,14397
 tp_slice_close_1,tp_slice,final,14.7,0.0,9.6,,0,1696.0,10947
 tp_alloc_close_1,tp_alloc,final,9.3,0.0,5.0,,0,4183.7,31763
 tp_top_close_1,tp_top,final,17.2,0.0,6.4,,0,2292.1,14507
+tp_slice_release_1,tp_slice,final,14.7,0.0,9.6,,0,1696.0,10947
+tp_alloc_pitch_1,tp_alloc,cts,-35.5,-4156.2,9.5,,,4147.1,31236
+tp_alloc_pitch_2,tp_alloc,grt,-60.0,-8307.3,9.1,0,,4154.8,31240
+tp_alloc_release_1,tp_alloc,grt,-4.5,-36.6,10.1,0,,4160.6,31501
+tp_alloc_strap_1,tp_alloc,final,-1.7,-1.7,3.3,,0,4171.7,31623
+tp_alloc_eco2_1,tp_alloc,eco,14.4,0.0,10.0,,,4175.1,31667
+tp_top_strap_1,tp_top,final,12.7,0.0,7.4,,0,2293.1,14470
