@@ -98,13 +98,13 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off of every level from a clean checkout
 # ----------------------------------------------------------------------------
-# Every level is built to GDS, then signed off whole, partitions before the
-# top, and then the project's own checks run. The steps run in order with -k,
-# so that a failed step stops none of the others and one run lists all that
-# is open, and the target fails when any step failed.
+# Every level is built to GDS and views, then signed off whole, partitions
+# before the top, and then the project's own checks run. The steps run in
+# order with -k, so that a failed step stops none of the others and one run
+# lists all that is open, and the target fails when any step failed.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_LEVELS := tp_slice tp_alloc tp_top
-SIGNOFF_BUILD  := macro-libs tp_slice-gds tp_slice-views tp_alloc-gds tp_alloc-views tp_top-gds
+SIGNOFF_BUILD  := macro-libs tp_slice-gds tp_slice-views tp_alloc-gds tp_alloc-views tp_top-gds tp_top-views
 SIGNOFF_STEPS  := signoff-build $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-checks
 SIGNOFF_FLAGS  ?=
 

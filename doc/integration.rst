@@ -18,11 +18,13 @@ which the INFO register reports.
 The ports, their protocols and the outcome of every conflict are given in the
 Chaudiere-TP Interfaces document, and the behaviour behind them in the
 Chaudiere-TP Specification. The block is not signed off, because the
-allocator's static drop on ``VDD`` is over its share (section Power). The
-figures below come from the final databases of the closing runs
-``tp_top_close_1``, ``tp_slice_close_1`` and ``tp_alloc_close_1``, which
-``make signoff`` built from an empty ``build/``, and from the sign-off and
-hand-off runs on them, each named where its figure is given.
+allocator misses setup by 1.7 ps at one endpoint at SS in its latest build
+(``tp_alloc_strap_1``). The figures below come from the final databases of
+the closing runs ``tp_top_close_1``, ``tp_slice_close_1`` and
+``tp_alloc_close_1``, which ``make signoff`` built from an empty ``build/``,
+and from the sign-off and hand-off runs on them, except in section Power,
+whose drops come from the latest build (``tp_top_strap_1``,
+``tp_slice_release_1`` and ``tp_alloc_strap_1``). Each figure names its run.
 
 Outline and Pins
 ================
@@ -107,23 +109,23 @@ testbench are given in the next table.
 ============ ========= ============================ ===============================
 Level        Share     Static drop                  Run
 ============ ========= ============================ ===============================
-tp_top       2%        1.31% (VDD), 1.49% (VSS)     ``tp_top_close_1``, sign-off
+tp_top       2%        1.31% (VDD), 1.41% (VSS)     ``tp_top_strap_1``, sign-off
                                                     ``build/tp_top/signoff``
-tp_slice     1%        0.74% (VDD), 0.68% (VSS)     ``tp_slice_close_1``, sign-off
-                                                    ``build/tp_slice/signoff_lock``
-tp_alloc     1%        1.0091% (VDD), 0.96% (VSS)   ``tp_alloc_close_1``, sign-off
+tp_slice     1%        0.74% (VDD), 0.68% (VSS)     ``tp_slice_release_1``, sign-off
+                                                    ``build/tp_slice/signoff``
+tp_alloc     1%        0.32% (VDD), 0.44% (VSS)     ``tp_alloc_strap_1``, sign-off
                                                     ``build/tp_alloc/signoff``
-Sum          3%        2.50% (top and allocator)    ``make ir-sum`` at ``abe461d``
+Sum          3%        2.15% (top and slice)        ``make ir-sum`` at ``0dedfba``
                                                     on the runs above
 ============ ========= ============================ ===============================
 
-The top and the slice meet their shares, and the sum is within 3%. The
-allocator's ``VDD`` drop of 1.0091% (7.06 mV) is over its 1% share, so its
-sign-off is open. Its worst point is a clock buffer in the channel between
-lane 2's and lane 3's memories, where short rows of tree buffers are fed by
-one pair of M5 straps at the 5.4 um pitch. The top's worst points lie over
-``u_slice_2`` on ``VDD`` and at a clock buffer of ``g_port[1].u_middle_in``
-at (27.6, 107.5) um on ``VSS``. The block draws 122.8 mW on that workload at
+Every level meets its share, and the sum is within 3%. The allocator's
+memory channels end their rows at the halos, and each open end of a channel
+gets a strap pair of its own, which took the allocator from 1.0091% on
+``VDD`` (``tp_alloc_close_1``) to 0.44%. Its worst points now lie at clock
+buffers in the strip above the memory row. The top's worst points lie over
+``u_slice_2`` on ``VDD`` and at the clock buffer ``clock_balance_0_8`` at
+(27.9, 231.7) um on ``VSS``. The block draws 122.8 mW on that workload at
 TT (run ``tp_top_close_1``), of which 108.7 mW are the partitions with their
 memories. The memory macros are estimated at 1.2 mW for each
 ``fakeregfile_128x64`` and 1.5 mW for the ``fakeram_256x64``, 49.5 mW in all,
@@ -454,7 +456,7 @@ The following was not checked or does not meet its limit:
   compared with flat timing.
 - The Liberty views list ``VDD`` and ``VSS`` as input pins without arcs, and
   not as supply pins.
-- The allocator's static drop on ``VDD`` (1.0091% against its 1% share in
-  ``tp_alloc_close_1``) misses its limit, and the top's sign-off is open with
-  it. A denser M5 strap pitch or a strap pair in each memory channel would need
-  the allocator built again from its power grid, which was not run.
+- The allocator misses setup by 1.7 ps at one endpoint at SS
+  (``tp_alloc_strap_1``), and the top's sign-off is open with it. A second
+  ECO round closed it on a copy of the database (``tp_alloc_eco2_1``), which
+  was not signed off.

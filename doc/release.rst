@@ -14,10 +14,10 @@ partition, 41 memory macros and, at synthesis, 73,300 cells, with ``WAYS`` =
 16.
 
 These notes are a draft. Version 1.0 has not been made, because the block is
-not signed off. The allocator's static drop on ``VDD`` is 1.0091% against its
-1% share, so its sign-off is open, and the top's sign-off is open on its
-``levels`` check alone while the allocator is open. The slice is signed off.
-Every figure below names the run that gave it.
+not signed off. The allocator misses setup by 1.7 ps at one endpoint at SS,
+so its sign-off is open, and the top's sign-off is open on its ``levels``
+check alone while the allocator is open. The slice is signed off. Every
+figure below names the run that gave it.
 
 Contents
 ========
@@ -64,47 +64,48 @@ with a whole ``signoff run`` in both modes at every corner.
 =========== ====================== ============== ===================================
 Level       Run                    Sign-off       Folder
 =========== ====================== ============== ===================================
-tp_top      ``tp_top_close_1``     SIGNOFF OPEN   ``build/tp_top/signoff``
-tp_slice    ``tp_slice_close_1``   SIGNOFF PASS   ``build/tp_slice/signoff_lock``
-tp_alloc    ``tp_alloc_close_1``   SIGNOFF OPEN   ``build/tp_alloc/signoff``
+tp_top      ``tp_top_strap_1``     SIGNOFF OPEN   ``build/tp_top/signoff``
+tp_slice    ``tp_slice_release_1`` SIGNOFF PASS   ``build/tp_slice/signoff``
+tp_alloc    ``tp_alloc_strap_1``   SIGNOFF OPEN   ``build/tp_alloc/signoff``
 =========== ====================== ============== ===================================
 
 The slice passes all 29 of its checks. The allocator passes 28 and is open on
-``ir``, with its ``VDD`` drop on its row of the pending list. The top passes
-29, ``drc``, ``lvs`` and ``ir`` among them, and is open on ``levels`` because
-the allocator is open. All three levels were built by ``make signoff`` from an
-empty ``build/`` in a fresh clone, the stages up to the detailed route at
-``76554ee`` and the rest at ``e264f2f``.
+``slack``, with its one setup miss on its row of the pending list. The top
+passes 29, ``drc``, ``lvs`` and ``ir`` among them, and is open on ``levels``
+because the allocator is open. The levels were built by make in fresh clones
+whose ``build/`` began empty, as the run record Closing Run gives in its
+section Channel Straps at the Top. The release runs of sign-off
+(``signoff run --release``) were not made.
 
 Results
 =======
 
 The targets of the Chaudiere-TP Specification are compared with the figures of
 the runs above in the next table. The flat figures come from ``make
-flat-report`` at ``abe461d`` and from ``make design-checks`` at ``abe461d``
-on the same databases, which passed all 8 of the project's own checks, the
-summed drop among them. The view figures come from ``make handoff`` at
-``aa27dc4``.
+flat-report`` and ``make design-checks`` at ``0dedfba`` on the same
+databases, which passed 7 of the project's 8 own checks (flat timing fails on
+the allocator's miss). The view figures come from ``make handoff`` at
+``0dedfba``.
 
 ==================================== ================ ======================================
 Target                               Limit            Measured
 ==================================== ================ ======================================
-Setup slack, func, SS                0 ps             +9.3 ps flat (``make design-checks``),
-                                                      +14.7 ps ``tp_slice``, +9.3 ps
-                                                      ``tp_alloc``, +17.2 ps ``tp_top`` in
+Setup slack, func, SS                0 ps             **-1.7 ps** flat and ``tp_alloc``
+                                                      (one endpoint), +14.7 ps
+                                                      ``tp_slice``, +12.7 ps ``tp_top`` in
                                                       sign-off
-Hold, FF                             0 ps             +6.4 ps flat, +9.6 ps ``tp_slice``,
-                                                      +5.0 ps ``tp_alloc``, +6.4 ps
+Hold, FF                             0 ps             +3.3 ps flat, +9.6 ps ``tp_slice``,
+                                                      +3.3 ps ``tp_alloc``, +7.4 ps
                                                       ``tp_top`` in sign-off
-Hold between partitions, SS          0 ps             +67.6 ps, ``u_slice_0`` to top
-Hold between partitions, FF          0 ps             +29.1 ps, ``u_slice_0`` to top
-Tap spread, SS and FF                15 ps            12.4 ps SS, 6.9 ps FF
-Insertion to the flops, SS           600 ps           503.5 ps
-Skew at the flops, SS and FF         100 ps           54.8 ps SS, 45.8 ps FF
-Slew, top                            320 ps           304.8 ps at SS in sign-off
-Static drop, top and partition       3% (2% and 1%)   1.49% top, **1.0091%** ``tp_alloc``
-                                                      (open), 2.50% in all
-Views against flat timing            10 ps            6.6 ps (``tp_slice``, SS), 3.0 ps
+Hold between partitions, SS          0 ps             +67.2 ps, ``u_slice_0`` to top
+Hold between partitions, FF          0 ps             +30.2 ps, ``u_slice_0`` to top
+Tap spread, SS and FF                15 ps            14.4 ps SS, 10.4 ps FF
+Insertion to the flops, SS           600 ps           514.5 ps
+Skew at the flops, SS and FF         100 ps           65.5 ps SS, 55.5 ps FF
+Slew, top                            320 ps           312.8 ps at SS in sign-off
+Static drop, top and partition       3% (2% and 1%)   1.41% top, 0.74% ``tp_slice``,
+                                                      0.44% ``tp_alloc``, 2.15% in all
+Views against flat timing            10 ps            8.4 ps (``tp_slice``, FF), 3.0 ps
                                                       (``tp_alloc``, SS)
 Throughput                           8 lookups a      8.000 (bench run ``workload``)
                                      cycle
@@ -120,13 +121,12 @@ Open Items
 The items that stand open in this draft are listed below. Those that sign-off
 finds stand in the pending list of ``signoff/`` with their figures.
 
-- The allocator's static drop on ``VDD`` is 1.0091% (7.06 mV) against its 1%
-  share in ``tp_alloc_close_1``. Its worst point is a clock buffer in the
-  channel between lane 2's and lane 3's memories, where short rows of tree
-  buffers are fed by one pair of M5 straps at the 5.4 um pitch. The fix is the
-  slice's 4.32 um strap pitch or a strap pair in each memory channel, which
-  needs the allocator built again from its power grid and the top after it.
-  It was not run.
+- The allocator misses setup by 1.7 ps at SS on one endpoint
+  (``wake_count[7]`` to ``g_lane[0].u_lane.lost_count[29]``) in
+  ``tp_alloc_strap_1``. The ECO round met its aim by estimate and lost it in
+  its reroute. A second round on a copy of the database closed it
+  (``tp_alloc_eco2_1``), but the flow runs one round, and the copy was not
+  signed off.
 - The top's ``levels`` check stays open while the allocator is open.
 - Coverage points not reached: the 32-bit count saturation, the
   ``fill_write`` lines used only when ``WAYS`` is below 16, default arms of
@@ -134,6 +134,9 @@ finds stand in the pending list of ``signoff/`` with their figures.
   access starts.
 - The design holds 73,300 cells at synthesis against the estimate of about
   110,000, with ``WAYS`` at its maximum of 16.
+- The allocator's routed stages do not repeat exactly at their pinned thread
+  count, and one rebuild stopped in its ECO on a short at a memory pin
+  (``tp_alloc_release_1``).
 - Version 1.0 has not been made, because the block is not signed off.
 
 What sign-off checks only in part, such as DRC on a sample of windows and the

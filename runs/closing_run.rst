@@ -138,7 +138,8 @@ lane 3's memories, whose short rows one pair of M5 straps feeds at the
 lane 5's channel, so the grid had 0.013 points to spare before. The fix lies
 in the power grid stage (the slice's 4.32 um pitch, or a strap pair in each
 memory channel) and needs the allocator and the top built again. It was not
-run.
+run in this pass. The fix that followed is given in section Channel Straps
+at the Top and in the run record Allocator Static Drop.
 
 The figures of the timing and the project's own checks are given in the next
 table, before (the databases of ``tp_top_route_7``, ``tp_slice_tree_3`` and
@@ -250,3 +251,63 @@ section H-tree.
    FF      u_slice_3 -> top      127        0        50.7        g_port[3].u_middle_out.g_lane[0].lower_q[5]$_DFF_P_/D
    FF      u_slice_3 -> u_alloc  18         0        87.5        u_alloc/event_q[56]$_SDFF_PN0_/D
    ======  ====================  =========  =======  ==========  =====================================================
+
+Channel Straps at the Top
+=========================
+
+The allocator was built again with strap pairs at the open ends of its
+memory channels' rows (``tp_alloc_strap_1``, run record Allocator Static
+Drop), and the top on its views (``tp_top_strap_1``). The slice's stages were
+built again from the global route and gave the same databases, bit for bit,
+as ``tp_slice_release_1``. Both partitions had been built from an empty
+``build/`` in a fresh clone (the slice at ``4d2354f``, the allocator to its
+tree stage at ``3750319``). A second clone at the content of ``77cd143``
+took over their databases, and make found every earlier stage's inputs
+unchanged. Each level then had a whole ``signoff run`` (``make signoff-LEVEL``),
+with the verdicts of the next table.
+
+============ =========================== ============== ==========================================
+Level        Run                         Verdict        Open
+============ =========================== ============== ==========================================
+tp_slice     ``tp_slice_release_1``      SIGNOFF PASS   nothing, 29 checks pass
+tp_alloc     ``tp_alloc_strap_1``        SIGNOFF OPEN   ``slack``, setup -1.7 ps at SS on one
+                                                        endpoint
+tp_top       ``tp_top_strap_1``          SIGNOFF OPEN   ``levels``, since the allocator is open
+============ =========================== ============== ==========================================
+
+The top passes its other 29 checks, ``drc``, ``lvs`` and ``ir`` among them.
+The allocator's seven new pairs are supply pins of its view, and the top's
+grid joins them as it joins the others.
+
+The figures of the closing run and of this build are compared in the next
+table.
+
+===================================== ================= =================
+Figure                                Closing run       Channel straps
+===================================== ================= =================
+Sign-off setup, slice, alloc, top     +14.7, +9.3,      +14.7, -1.7,
+                                      +17.2 ps          +12.7 ps
+Sign-off hold, slice, alloc, top      +9.6, +5.0,       +9.6, +3.3,
+                                      +6.4 ps           +7.4 ps
+Static drop, allocator                1.0091% VDD       0.4434% VSS
+Static drop, top                      1.49% VSS         1.41% VSS
+Static drop, summed                   2.50%             2.15%
+Flat skew at the flops, SS and FF     54.8, 45.8 ps     65.5, 55.5 ps
+Tap spread, SS and FF                 12.4, 6.9 ps      14.4, 10.4 ps
+Insertion, SS                         503.5 ps          514.5 ps
+Flat setup, SS                        +9.3 ps           -1.7 ps
+Flat hold, FF                         +6.4 ps           +3.3 ps
+Hold buffers, top                     8.97%             8.78%
+Liberty views against flat            up to 6.6 ps      up to 8.4 ps
+===================================== ================= =================
+
+``make design-checks`` at ``0dedfba`` passed 7 of its 8 checks. Flat timing
+failed on the allocator's endpoint alone (-1.7 ps at SS), which has a pending
+row of its own. The sum of drops is now set by the slice (1.41% + 0.74%),
+since the allocator reads 0.44%. ``make handoff`` passed its 82 items after
+``make tp_top-views`` had written the top's own views, which ``make
+signoff`` now builds as well. ``make flat-report`` read 0 of its 48 items
+over their limits. The tap spread rose by 2.0 ps at SS, although the
+H-tree script changed only in its comments. The top was built again on the
+new allocator view, and the cause of the rise was not analyzed. It stays
+0.6 ps inside its limit.
