@@ -47,10 +47,8 @@ Repeatability).
 project's 8 own checks. flat-timing fails on the allocator's miss, the same
 endpoint at -1.7 ps, which stands on its own pending row. `make handoff`
 passes 82 of 82 items, and `make flat-report` reads 0 of its 48 items over
-their limits. `make ci` from a clean clone of `3750319`, with an empty home,
-passed its 7 targets in 14 minutes. The later commits change only the
-allocator's global route stage, the makefile's build list, the pending list
-and documents.
+their limits. `make ci` from a clean clone of `db571e7`, with an empty home,
+passed its 7 targets in 16 minutes.
 
 **RTL freeze is declared** (Chaudiere-TP Specification, section RTL Freeze):
 later RTL changes need a reason from a report, a review finding or a failing
@@ -165,9 +163,8 @@ flat-report` at `0dedfba` on them.
 The test command is `make ci`, which `.ci/run` calls. It runs the model tests,
 the reset simulation, sign-off's design, bench, mutant and coverage checks at
 every level, the slice from RTL through global placement with the floorplan
-and flow checks, and sign-off's early checks on every level. It took 14
-minutes on 15 cores, shared with two routing runs, from a clean clone of
-`3750319`.
+and flow checks, and sign-off's early checks on every level. It took 16
+minutes on 15 cores from a clean clone of `db571e7`.
 
 Other targets:
 
