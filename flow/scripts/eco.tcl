@@ -8,7 +8,19 @@ source flow/scripts/routed.tcl
 if {[file exists flow/$level/hooks.tcl]} {
   source flow/$level/hooks.tcl
 }
-open_stage 11_drt 1
+# Rounds: the stage's first round reads the detailed route. Where a round
+# leaves a miss, the next one runs in a session of its own on the database
+# that it saved, up to eco_rounds (backend.tcl may set it). A second round
+# in the same session stopped in repair (RSZ-0074), on the global route of
+# a net that the first had rerouted.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {![info exists eco_rounds]} {
+  set eco_rounds 2
+}
+set eco_input [expr {$eco_round == 1 ? "11_drt" : "12_eco"}]
+set eco_name  [expr {$eco_round == 1 ? "12_eco" : "12_eco_$eco_round"}]
+set eco_last_report [expr {$eco_round == 1 ? "11_drt" : ($eco_round == 2 ? "12_eco" : "12_eco_[expr {$eco_round - 1}]")}]
+open_stage $eco_input 1
 
 set block [ord::get_db_block]
 
@@ -515,10 +527,10 @@ proc split_clock_wires {long} {
   utl::info FLW 311 "$copies clock buffer copies for [llength $long] long clock wires"
 }
 
-extracted_parasitics $build_dir/11_drt.odb $build_dir/11_drt.spef
+extracted_parasitics $build_dir/$eco_input.odb $build_dir/$eco_input.spef
 set found [misses]
-utl::info FLW 220 "routed $level: [expr {[llength $found] ? [join $found {, }] : {no misses}}]"
-set marked [marker_nets $build_dir/reports/11_drt.drc.rpt]
+utl::info FLW 220 "routed $level, round $eco_round: [expr {[llength $found] ? [join $found {, }] : {no misses}}]"
+set marked [marker_nets $build_dir/reports/$eco_last_report.drc.rpt]
 
 # The level's limits for long clock wires, where it sets them
 if {[file exists flow/$level/eco_clock.tcl]} {
@@ -534,6 +546,12 @@ if {[llength $marked]} {
   utl::info FLW 224 "[llength $marked] nets with router markers to route again: [join $marked {, }]"
 }
 
+# A later round that finds nothing to repair keeps the saved database
+if {$eco_round > 1 && ![llength $found] && ![llength $marked] && ![llength $long_clocks]} {
+  utl::info FLW 313 "round $eco_round: nothing to repair, $eco_input.odb kept"
+  exit
+}
+
 # ----------------------------------------------------------------------------
 # Threshold swaps on extracted parasitics
 # ----------------------------------------------------------------------------
@@ -547,8 +565,9 @@ set found [misses]
 # ----------------------------------------------------------------------------
 # Repair sees the nets that it changes by estimate only, and their routes
 # took 16 ps of setup from the slice, so it aims 20 ps beyond the setup
-# margin. A second round in the same session stopped in repair (RSZ-0074),
-# on the global route of a net that the first had rerouted, so one runs.
+# margin. The allocator's round still lost 21.6 ps in the reroute of 187
+# nets and left a 1.7 ps miss, which a second round closed (run record
+# Allocator Static Drop).
 if {![info exists eco_setup_aim]} {
   set eco_setup_aim 20.0
 }
@@ -665,19 +684,19 @@ if {[llength $found] || [llength $marked] || [llength $long_clocks]} {
   }
   utl::info FLW 221 "$rerouted nets to route again"
 
-  global_route -end_incremental -congestion_report_file $build_dir/reports/12_eco.congestion.rpt
-  detailed_route -output_drc $build_dir/reports/12_eco.drc.rpt -verbose 1
+  global_route -end_incremental -congestion_report_file $build_dir/reports/$eco_name.congestion.rpt
+  detailed_route -output_drc $build_dir/reports/$eco_name.drc.rpt -verbose 1
 
   # A database with markers is kept for diagnosis, as in the detailed route
-  set markers [router_markers $build_dir/reports/12_eco.drc.rpt]
+  set markers [router_markers $build_dir/reports/$eco_name.drc.rpt]
   if {$markers > 0} {
     save_stage 12_eco
-    utl::error FLW 222 "$markers routing violations after the ECO; see $build_dir/reports/12_eco.drc.rpt"
+    utl::error FLW 222 "$markers routing violations after the ECO; see $build_dir/reports/$eco_name.drc.rpt"
   }
 
   # The final stage extracts again and reports what is left
-  write_db $build_dir/12_eco_round.odb
-  extracted_parasitics $build_dir/12_eco_round.odb $build_dir/12_eco_round.spef
+  write_db $build_dir/${eco_name}_round.odb
+  extracted_parasitics $build_dir/${eco_name}_round.odb $build_dir/${eco_name}_round.spef
   set found [misses]
   utl::info FLW 223 "after the round: [expr {[llength $found] ? [join $found {, }] : {no misses}}]"
 }
@@ -685,3 +704,14 @@ if {[llength $found] || [llength $marked] || [llength $long_clocks]} {
 threshold_round
 
 save_stage 12_eco
+
+# The next round, where this one leaves a miss
+set found [misses]
+if {[llength $found] && $eco_round < $eco_rounds} {
+  utl::info FLW 314 "round $eco_round leaves [join $found {, }]; round [expr {$eco_round + 1}] follows"
+  set ::env(ECO_ROUND) [expr {$eco_round + 1}]
+  exec [info nameofexecutable] -no_init -no_splash -exit -threads [ord::thread_count] \
+    -log $build_dir/logs/12_eco_[expr {$eco_round + 1}].log flow/scripts/eco.tcl
+} elseif {[llength $found]} {
+  utl::warn FLW 315 "the last round, $eco_round of $eco_rounds, leaves [join $found {, }]"
+}
