@@ -131,3 +131,6 @@ tp_alloc_release_1,tp_alloc,grt,-4.5,-36.6,10.1,0,,4160.6,31501
 tp_alloc_strap_1,tp_alloc,final,-1.7,-1.7,3.3,,0,4171.7,31623
 tp_alloc_eco2_1,tp_alloc,eco,14.4,0.0,10.0,,,4175.1,31667
 tp_top_strap_1,tp_top,final,12.7,0.0,7.4,,0,2293.1,14470
+tp_alloc_cts_rep_1,tp_alloc,cts,0.0,0.0,9.2,,,4128.1,31119
+tp_alloc_cts_rep_2,tp_alloc,cts,0.0,0.0,9.2,,,4128.1,31119
+tp_alloc_grt_rep_1,tp_alloc,grt,-3.8,-70.0,10.0,0,,4164.4,31550

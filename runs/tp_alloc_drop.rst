@@ -160,6 +160,40 @@ rebuild can stop where the run before it passed. The slice's stages repeated
 bit for bit at 4 threads (``tp_slice_release_1`` against
 ``tp_slice_close_1``).
 
+The stage where they part was then found by two more runs of the tree stage
+from the same stitched database at 6 threads (``tp_alloc_cts_rep_1`` and
+``tp_alloc_cts_rep_2``), each with a scratch copy of the tree script that
+writes a database after timing repair, after the detailed placement and
+after ``optimize_mirroring``. The table below gives the digests' first
+characters.
+
+================================= ====================== ======================
+Database                          ``tp_alloc_cts_rep_1`` ``tp_alloc_cts_rep_2``
+================================= ====================== ======================
+after repair                      ``a2489bee``           ``a2489bee``
+after detailed placement          ``e34284ca``           ``e34284ca``
+after ``optimize_mirroring``      ``f4262358``           ``af101d68``
+tree stage (``9_cts.odb``)        ``51680fc8``           ``5ec06ae6``
+================================= ====================== ======================
+
+The first run's tree database equals that of ``tp_alloc_close_1``, and the
+second's that of ``tp_alloc_release_1`` and ``tp_alloc_strap_1``. A listing
+of every instance (master, place, orientation, status) and of every net (pins
+and routing guides) differs in one line: ``_32457_`` (AO21x1 at 46.116,
+81.270 um) stands R180 in the one and MX in the other. The mirroring pass
+alone, run on the saved placement four times at 6 threads and three times at
+1 thread, flipped the same 12,512 cells each time, so the choice depends on
+the session's state before the pass and not on the thread count; the cause
+inside the command was not found. The stages after it repeat: the global
+route run again from the tree database of ``tp_alloc_strap_1`` at 6 threads
+(``tp_alloc_grt_rep_1``) gave the same instances, connections and guides,
+and the ECO's first round, run again by make on the same detailed route
+(``tp_alloc_rounds_1``), read the same -1.6777 ps. The tree stage's call of ``optimize_mirroring``
+(1.3% of wire length on the allocator) is therefore what keeps the
+allocator from repeating. Taking it out, or running it in a session that
+has just read the database, changes the tree stage of every level and was
+not done in this pass.
+
 Not Checked
 ===========
 
