@@ -184,8 +184,9 @@ and routing guides) differs in one line: ``_32457_`` (AO21x1 at 46.116,
 alone, run on the saved placement four times at 6 threads and three times at
 1 thread, flipped the same 12,512 cells each time, so the choice depends on
 the session's state before the pass and not on the thread count; the cause
-inside the command was not found. The stages after it repeat: the global
-route run again from the tree database of ``tp_alloc_strap_1`` at 6 threads
+inside the command was not found. The global route and the ECO's first
+round repeat, and the detailed route was not run again: the global route run
+again from the tree database of ``tp_alloc_strap_1`` at 6 threads
 (``tp_alloc_grt_rep_1``) gave the same instances, connections and guides,
 and the ECO's first round, run again by make on the same detailed route
 (``tp_alloc_rounds_1``), read the same -1.6777 ps. The tree stage's call of ``optimize_mirroring``
