@@ -630,6 +630,14 @@ if {[llength $found] || [llength $marked] || [llength $long_clocks]} {
     $iterm disconnect
     $iterm connect $net
   }
+  # The router holds only the nets that it has routed or that are made once
+  # it has started, and marks only those for routing. A level's edits that
+  # make new nets therefore come now: the top's scan link net, made with its
+  # other edits, was left without wires (FLW-0236) in a run whose link ran
+  # 120 um from the reset synchronizer (run record Release Run).
+  if {[info commands eco_new_nets] ne ""} {
+    eco_new_nets
+  }
   # Nets are split once the route has started, as repair's own buffers are,
   # so that it routes them: split ahead of it, as the level's own edits
   # are, two of the slice's eight new nets were left without wires

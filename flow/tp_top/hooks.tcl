@@ -30,7 +30,7 @@ set eco_setup_aim      0.0
 set eco_repair_options {}
 
 proc eco_edits {} {
-  global reset_sync_stage scan_port_buffer
+  global reset_sync_stage
   set block [ord::get_db_block]
 
   # The reset synchronizer's output net also carries its scan link, and the
@@ -56,8 +56,16 @@ proc eco_edits {} {
   }
   if {[llength $link_buffers]} {
     remove_buffers {*}$link_buffers
-    set reset_net [[$sync findITerm QN] getNet]
   }
+  utl::info FLW 229 "[llength $link_buffers] buffers removed from the reset synchronizer's output"
+}
+
+# The link's buffer and net are made once the incremental route has started
+proc eco_new_nets {} {
+  global reset_sync_stage scan_port_buffer
+  set block [ord::get_db_block]
+  set sync [$block findInst $reset_sync_stage]
+  set reset_net [[$sync findITerm QN] getNet]
   foreach iterm [$reset_net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
       set link [odb::dbInst_create $block [[ord::get_db] findMaster $scan_port_buffer] reset_sync_scan_link]
@@ -69,9 +77,9 @@ proc eco_edits {} {
       [$link findITerm Y] connect $link_net
       $iterm disconnect
       $iterm connect $link_net
+      utl::info FLW 344 "scan link of the reset synchronizer to [[$iterm getInst] getName]"
     }
   }
-  utl::info FLW 229 "[llength $link_buffers] buffers removed from the reset synchronizer's output"
 }
 
 # After the swaps, timing repair takes only a corner that still misses, to
