@@ -17,14 +17,13 @@ which the INFO register reports.
 
 The ports, their protocols and the outcome of every conflict are given in the
 Chaudiere-TP Interfaces document, and the behaviour behind them in the
-Chaudiere-TP Specification. The block is not signed off, because the
-allocator misses setup by 1.7 ps at one endpoint at SS in its latest build
-(``tp_alloc_strap_1``). The figures below come from the final databases of
-the closing runs ``tp_top_close_1``, ``tp_slice_close_1`` and
+Chaudiere-TP Specification. The block is signed off at every level (run
+record Release Run). The figures below come from the final databases of the
+closing runs ``tp_top_close_1``, ``tp_slice_close_1`` and
 ``tp_alloc_close_1``, which ``make signoff`` built from an empty ``build/``,
 and from the sign-off and hand-off runs on them, except in section Power,
-whose drops come from the latest build (``tp_top_strap_1``,
-``tp_slice_release_1`` and ``tp_alloc_strap_1``). Each figure names its run.
+whose drops come from the release build (``tp_top_rounds_1``,
+``tp_slice_release_1`` and ``tp_alloc_rounds_1``). Each figure names its run.
 
 Outline and Pins
 ================
@@ -109,13 +108,13 @@ testbench are given in the next table.
 ============ ========= ============================ ===============================
 Level        Share     Static drop                  Run
 ============ ========= ============================ ===============================
-tp_top       2%        1.31% (VDD), 1.41% (VSS)     ``tp_top_strap_1``, sign-off
+tp_top       2%        1.39% (worst rail)           ``tp_top_rounds_1``, sign-off
                                                     ``build/tp_top/signoff``
 tp_slice     1%        0.74% (VDD), 0.68% (VSS)     ``tp_slice_release_1``, sign-off
                                                     ``build/tp_slice/signoff``
-tp_alloc     1%        0.32% (VDD), 0.44% (VSS)     ``tp_alloc_strap_1``, sign-off
+tp_alloc     1%        0.44% (worst rail)           ``tp_alloc_rounds_1``, sign-off
                                                     ``build/tp_alloc/signoff``
-Sum          3%        2.15% (top and slice)        ``make ir-sum`` at ``0dedfba``
+Sum          3%        2.13% (top and slice)        ``make ir-sum`` at ``80f5868``
                                                     on the runs above
 ============ ========= ============================ ===============================
 
@@ -456,7 +455,7 @@ The following was not checked or does not meet its limit:
   compared with flat timing.
 - The Liberty views list ``VDD`` and ``VSS`` as input pins without arcs, and
   not as supply pins.
-- The allocator misses setup by 1.7 ps at one endpoint at SS
-  (``tp_alloc_strap_1``), and the top's sign-off is open with it. A second
-  ECO round closed it on a copy of the database (``tp_alloc_eco2_1``), which
-  was not signed off.
+- The release's ``build/`` did not begin empty, and the allocator's tree
+  stage does not repeat exactly at its pinned thread count, so a rebuild
+  from an empty ``build/`` may differ from the release (run record Allocator
+  Static Drop, section Repeatability).

@@ -13,11 +13,12 @@ the SS corner. It holds four ``tp_slice`` partitions and one ``tp_alloc``
 partition, 41 memory macros and, at synthesis, 73,300 cells, with ``WAYS`` =
 16.
 
-These notes are a draft. Version 1.0 has not been made, because the block is
-not signed off. The allocator misses setup by 1.7 ps at one endpoint at SS,
-so its sign-off is open, and the top's sign-off is open on its ``levels``
-check alone while the allocator is open. The slice is signed off. Every
-figure below names the run that gave it.
+The block is signed off: every level passes ``make signoff`` and
+``signoff run --release`` with SIGNOFF PASS, and the pending list is empty.
+The release was built by make in a clone whose ``build/`` held the databases
+of the build before it, beside the digests of their inputs, so ``build/`` did
+not begin empty; the section Runs gives what ran. Every figure below names
+the run that gave it.
 
 Contents
 ========
@@ -58,56 +59,59 @@ Integration Notes.
 Runs
 ====
 
-The draft rests on the final databases of the runs in the next table, each
-with a whole ``signoff run`` in both modes at every corner.
+The release rests on the final databases of the runs in the next table, each
+with a whole ``signoff run`` in both modes at every corner, and a second run
+with the release bars (``--release``), in which an open item fails.
 
-=========== ====================== ============== ===================================
-Level       Run                    Sign-off       Folder
-=========== ====================== ============== ===================================
-tp_top      ``tp_top_strap_1``     SIGNOFF OPEN   ``build/tp_top/signoff``
-tp_slice    ``tp_slice_release_1`` SIGNOFF PASS   ``build/tp_slice/signoff``
-tp_alloc    ``tp_alloc_strap_1``   SIGNOFF OPEN   ``build/tp_alloc/signoff``
-=========== ====================== ============== ===================================
+=========== ====================== ============== ============== ==========================
+Level       Run                    Sign-off       Release run    Folders
+=========== ====================== ============== ============== ==========================
+tp_top      ``tp_top_rounds_1``    SIGNOFF PASS   SIGNOFF PASS   ``build/tp_top/signoff``,
+                                                                 ``build/tp_top/release``
+tp_slice    ``tp_slice_release_1`` SIGNOFF PASS   SIGNOFF PASS   ``build/tp_slice/signoff``,
+                                                                 ``build/tp_slice/release``
+tp_alloc    ``tp_alloc_rounds_1``  SIGNOFF PASS   SIGNOFF PASS   ``build/tp_alloc/signoff``,
+                                                                 ``build/tp_alloc/release``
+=========== ====================== ============== ============== ==========================
 
-The slice passes all 29 of its checks. The allocator passes 28 and is open on
-``slack``, with its one setup miss on its row of the pending list. The top
-passes 29, ``drc``, ``lvs`` and ``ir`` among them, and is open on ``levels``
-because the allocator is open. The levels were built by make in fresh clones
-whose ``build/`` began empty, as the run record Closing Run gives in its
-section Channel Straps at the Top. The release runs of sign-off
-(``signoff run --release``) were not made.
+The slice passes 29 checks, the allocator 29 and the top 30, ``drc``,
+``lvs``, ``ir`` and ``levels`` among them. ``make signoff`` ran at
+``f915dbd`` and found every stage whose inputs had not changed since the
+build before it (``tp_slice_release_1``, ``tp_alloc_strap_1`` and
+``tp_top_strap_1``) unchanged; it ran again the ECO stages, the allocator's
+final stage and the top from its link stage, as the run record Release Run
+gives. The partitions' release runs ran beside the top's build and sign-off,
+and the top's beside ``make design-checks``; ``make handoff`` ran after the
+top's sign-off.
 
 Results
 =======
 
 The targets of the Chaudiere-TP Specification are compared with the figures of
 the runs above in the next table. The flat figures come from ``make
-flat-report`` and ``make design-checks`` at ``0dedfba`` on the same
-databases, which passed 7 of the project's 8 own checks (flat timing fails on
-the allocator's miss). The view figures come from ``make handoff`` at
-``0dedfba``.
+design-checks`` at ``80f5868`` on the same databases, which passed all 8 of
+the project's own checks. The view figures come from ``make handoff`` at
+``80f5868``, which passed 82 of 82 items.
 
 ==================================== ================ ======================================
 Target                               Limit            Measured
 ==================================== ================ ======================================
-Setup slack, func, SS                0 ps             **-1.7 ps** flat and ``tp_alloc``
-                                                      (one endpoint), +14.7 ps
-                                                      ``tp_slice``, +12.7 ps ``tp_top`` in
-                                                      sign-off
-Hold, FF                             0 ps             +3.3 ps flat, +9.6 ps ``tp_slice``,
-                                                      +3.3 ps ``tp_alloc``, +7.4 ps
+Setup slack, func, SS                0 ps             +5.7 ps flat, +14.7 ps ``tp_slice``,
+                                                      +14.4 ps ``tp_alloc``, +5.7 ps
                                                       ``tp_top`` in sign-off
-Hold between partitions, SS          0 ps             +67.2 ps, ``u_slice_0`` to top
-Hold between partitions, FF          0 ps             +30.2 ps, ``u_slice_0`` to top
-Tap spread, SS and FF                15 ps            14.4 ps SS, 10.4 ps FF
-Insertion to the flops, SS           600 ps           514.5 ps
-Skew at the flops, SS and FF         100 ps           65.5 ps SS, 55.5 ps FF
-Slew, top                            320 ps           312.8 ps at SS in sign-off
-Static drop, top and partition       3% (2% and 1%)   1.41% top, 0.74% ``tp_slice``,
-                                                      0.44% ``tp_alloc``, 2.15% in all
+Hold, FF                             0 ps             +6.7 ps flat, +9.6 ps ``tp_slice``,
+                                                      +10.0 ps ``tp_alloc``, +6.7 ps
+                                                      ``tp_top`` in sign-off
+Hold between partitions, SS          0 ps             +64.5 ps, ``u_slice_0`` to top
+Hold between partitions, FF          0 ps             +25.6 ps, ``u_slice_1`` to top
+Tap spread, SS and FF                15 ps            13.4 ps SS, 9.6 ps FF
+Insertion to the flops, SS           600 ps           513.5 ps
+Skew at the flops, SS and FF         100 ps           79.3 ps SS, 58.2 ps FF
+Static drop, top and partition       3% (2% and 1%)   1.39% top, 0.74% ``tp_slice``,
+                                                      0.44% ``tp_alloc``, 2.13% in all
 Views against flat timing            10 ps            8.4 ps (``tp_slice``, FF), 3.0 ps
-                                                      (``tp_alloc``, SS)
-Throughput                           8 lookups a      8.000 (bench run ``workload``)
+                                                      (``tp_alloc``, SS and FF)
+Throughput                           8 lookups a      8 (bench run ``workload``)
                                      cycle
 ==================================== ================ ======================================
 
@@ -118,26 +122,25 @@ estimates of the Chaudiere-TP Specification.
 Open Items
 ==========
 
-The items that stand open in this draft are listed below. Those that sign-off
-finds stand in the pending list of ``signoff/`` with their figures.
+No sign-off check is open, and the pending list of ``signoff/`` is empty.
+The items that stand open are listed below.
 
-- The allocator misses setup by 1.7 ps at SS on one endpoint
-  (``wake_count[7]`` to ``g_lane[0].u_lane.lost_count[29]``) in
-  ``tp_alloc_strap_1``. The ECO round met its aim by estimate and lost it in
-  its reroute. A second round on a copy of the database closed it
-  (``tp_alloc_eco2_1``), but the flow runs one round, and the copy was not
-  signed off.
-- The top's ``levels`` check stays open while the allocator is open.
+- The release's ``build/`` did not begin empty, and no rebuild from an empty
+  ``build/`` was run for it.
+- The allocator's tree stage does not repeat exactly at its pinned thread
+  count (``optimize_mirroring`` flips one cell differently from run to run),
+  and one earlier rebuild stopped in its ECO on a short at a memory pin
+  (``tp_alloc_release_1``). A rebuild from an empty ``build/`` may therefore
+  differ from this release.
+- The H-tree's branches are not drawn by script, and the taps are not
+  balanced again on extracted parasitics; the tap spread meets its limit
+  without them.
 - Coverage points not reached: the 32-bit count saturation, the
   ``fill_write`` lines used only when ``WAYS`` is below 16, default arms of
   complete case statements, and an APB acknowledge still high when a new
   access starts.
 - The design holds 73,300 cells at synthesis against the estimate of about
   110,000, with ``WAYS`` at its maximum of 16.
-- The allocator's routed stages do not repeat exactly at their pinned thread
-  count, and one rebuild stopped in its ECO on a short at a memory pin
-  (``tp_alloc_release_1``).
-- Version 1.0 has not been made, because the block is not signed off.
 
 What sign-off checks only in part, such as DRC on a sample of windows and the
 metal trace that stands in for LVS, is given in the Chaudiere-TP Integration

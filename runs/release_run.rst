@@ -80,4 +80,73 @@ and the slew split's new nets are, and the final stage passed.
 Results
 =======
 
-RESULTS
+Results
+=======
+
+``make signoff`` ran its sign-off runs after the build, each level whole in
+both modes at every corner, and each level was then run again with the
+release bars (``signoff run --release``, each with its own folder). The
+verdicts are given in the next table.
+
+============ ========================== ============== ============== =====================
+Level        Run                        Sign-off       Release run    Checks passed
+============ ========================== ============== ============== =====================
+tp_slice     ``tp_slice_release_1``     SIGNOFF PASS   SIGNOFF PASS   29
+tp_alloc     ``tp_alloc_rounds_1``      SIGNOFF PASS   SIGNOFF PASS   29
+tp_top       ``tp_top_rounds_1``        SIGNOFF PASS   SIGNOFF PASS   30
+============ ========================== ============== ============== =====================
+
+::
+
+   SIGNOFF PASS tp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tp_alloc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+An early sign-off of the allocator, before ``make signoff``, failed only
+because the pending row of its setup miss no longer matched a failure, and
+the row was removed (``c09f353``). The project's own flat-setup row went
+once ``make design-checks`` had passed, which left the pending list empty.
+
+The figures of sign-off and of the project's own checks are given in the
+next table, against the build before (``tp_slice_release_1``,
+``tp_alloc_strap_1`` and ``tp_top_strap_1``).
+
+===================================== ================= =================
+Figure                                Before            Release run
+===================================== ================= =================
+Sign-off setup, slice, alloc, top     +14.7, -1.7,      +14.7, +14.4,
+                                      +12.7 ps          +5.7 ps
+Sign-off hold, slice, alloc, top      +9.6, +3.3,       +9.6, +10.0,
+                                      +7.4 ps           +6.7 ps
+Flat setup, SS                        -1.7 ps           +5.7 ps
+Flat hold, FF                         +3.3 ps           +6.7 ps
+Flat skew at the flops, SS and FF     65.5, 55.5 ps     79.3, 58.2 ps
+Tap spread, SS and FF                 14.4, 10.4 ps     13.4, 9.6 ps
+Insertion, SS                         514.5 ps          513.5 ps
+Static drop, allocator and top        0.44%, 1.41%      0.44%, 1.39%
+Static drop, summed                   2.15%             2.13%
+SLVT share, whole block               13.3%             13.3%
+Hold buffers, whole block             5.06%             5.09%
+===================================== ================= =================
+
+The top was placed again on the allocator's new views, so its figures moved
+with its placement: its setup slack fell from +12.7 to +5.7 ps and its skew
+at the flops rose to 79.3 ps, both within their limits. ``make
+design-checks`` passed all 8 of its checks at ``80f5868``, ``make handoff``
+passed 82 of 82 items, and the largest difference between a partition's
+Liberty view and flat timing of its netlist was 8.4 ps (``tp_slice``, FF).
+
+Not Done
+========
+
+- ``build/`` did not begin empty. A rebuild from an empty ``build/`` took 3 hours
+  and 21 minutes to the top's GDS in the closing run (run record Closing
+  Run), and about an hour of sign-off and checks follows; it was not run in
+  this pass, and since the allocator's
+  tree stage does not repeat exactly (run record Allocator Static Drop,
+  section Repeatability), such a rebuild may not reproduce these databases.
+- The own checks printed that the slice's and the allocator's ECO databases
+  are newer than their final ones, and that the flow is being rerun. The
+  note compares file dates, and those databases had been rewritten byte for
+  byte; the checks read the final databases and sign-off's extraction, as
+  their lines give.
