@@ -136,6 +136,58 @@ design-checks`` passed all 8 of its checks at ``80f5868``, ``make handoff``
 passed 82 of 82 items, and the largest difference between a partition's
 Liberty view and flat timing of its netlist was 8.4 ps (``tp_slice``, FF).
 
+Flat Report
+===========
+
+``make flat-report`` ran at ``80f5868`` on the release run's final databases
+and sign-off's extraction, and read 0 of its 48 items over their limits. Its
+taps and flops are the following excerpt.
+
+::
+
+   Flat report of the tier partitioner
+
+   Checkout: 80f5868
+   Inputs, each level's final netlist and sign-off's extracted parasitics of each corner:
+     tp_top    build/tp_top/signoff         final.odb of 2026-12-27 01:21 UTC
+     tp_slice  build/tp_slice/signoff       final.odb of 2026-12-26 18:58 UTC
+     tp_alloc  build/tp_alloc/signoff       final.odb of 2026-12-26 23:39 UTC
+   Mode func, 5% OCV early and late, propagated clocks, one corner a session.
+
+   1. H-tree taps
+
+   Arrival of clk at the output of the tree buffer that drives each tap, in ps.
+
+   ================  =======  =======  ======================
+   Tap               SS (ps)  FF (ps)  Buffer
+   ================  =======  =======  ======================
+   u_slice_0/clk     175.4    119.6    clock_u_slice_0_cell/Y
+   u_slice_1/clk     186.0    120.9    clock_u_slice_1_cell/Y
+   u_slice_2/clk     175.0    119.2    clock_u_slice_2_cell/Y
+   u_slice_3/clk     180.8    118.2    clock_u_slice_3_cell/Y
+   u_alloc/clk       173.3    117.3    clock_u_alloc_cell/Y
+   clock_tap_centre  184.5    119.7    clock_centre/Y
+   clock_tap_west    178.5    123.0    clock_west/Y
+   clock_tap_east    176.8    121.6    clock_east/Y
+   clock_tap_south   186.6    126.9    clock_south/Y
+   spread            13.4     9.6      limit 15
+   ================  =======  =======  ======================
+
+   2. Insertion and skew at the flops
+
+   Clock arrival at every flop's clock pin from the chip's pin, memories and clock gates left out, in ps.
+
+   ======  =====  =====  ========  =========  ====  ===================================================
+   Corner  Clock  Flops  Earliest  Insertion  Skew  Latest flop
+   ======  =====  =====  ========  =========  ====  ===================================================
+   SS      clk    15612  434.2     513.5      79.3  u_alloc/g_lane[2].u_lane.wb_data[57]$_SDFF_PN0_/CLK
+   SS      pclk   90     104.5     109.8      5.3   u_apb_pclk.u_ready_sync.first$_DFF_P_/CLK
+   FF      clk    15612  273.6     331.7      58.2  u_alloc/g_lane[2].u_lane.wb_data[54]$_SDFF_PN0_/CLK
+   FF      pclk   90     56.8      61.5       4.7   u_apb_pclk.u_ack_sync.q$_DFF_P_/CLK
+   ======  =====  =====  ========  =========  ====  ===================================================
+
+   Limits: insertion 600 ps and skew 100 ps.
+
 Not Done
 ========
 

@@ -135,8 +135,10 @@ and routed 110 nets again, and the flow's extraction then read no misses:
         fast_setup_ps 231.8 fast_tns_ps 0.0 fast_hold_ps 10.0
 
 A second round therefore closes the miss, with far fewer nets to route again
-than the first. The flow runs one round, and this database was neither taken
-through the final stage nor signed off, so the miss stays open.
+than the first. This database was neither taken through the final stage nor
+signed off. The ECO stage now runs the second round itself, and its run
+``tp_alloc_rounds_1`` read the same figures and was signed off (run record
+Release Run).
 
 Repeatability
 =============

@@ -42,7 +42,8 @@ run, and the allocator's tree stage does not repeat exactly (under Open).
 
 `make design-checks` at `80f5868` on these databases passes all 8 of the
 project's own checks. `make handoff` passes 82 of 82 items, and `make
-flat-report` was run on them too (run record Release Run).
+flat-report` reads 0 of its 48 items over their limits (run record Release
+Run).
 
 **RTL freeze is declared** (Chaudiere-TP Specification, section RTL Freeze):
 later RTL changes need a reason from a report, a review finding or a failing
