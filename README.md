@@ -34,8 +34,8 @@ The levels were built by make in the clone of the channel-strap build, whose
 `build/` held the databases of `tp_slice_release_1`, `tp_alloc_strap_1` and
 `tp_top_strap_1` beside the digests of their inputs, so `build/` did **not**
 begin empty. Make reran every stage whose inputs' content had changed at
-`f915dbd` (the ECO stages, the allocator's final stage, and the top from its
-link stage) and found the rest unchanged. The slice's ECO wrote the same
+`c0fb6e3` and `f915dbd` (the ECO stages, the allocator's final stage, and
+the top from its link stage) and found the rest unchanged. The slice's ECO wrote the same
 database byte for byte. The later commits change documents, the run table,
 the pictures and the pending list. A rebuild from an empty `build/` was not
 run, and the allocator's tree stage does not repeat exactly (under Open).
