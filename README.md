@@ -151,8 +151,9 @@ them.
 The test command is `make ci`, which `.ci/run` calls. It runs the model tests,
 the reset simulation, sign-off's design, bench, mutant and coverage checks at
 every level, the slice from RTL through global placement with the floorplan
-and flow checks, and sign-off's early checks on every level. It took 16
-minutes on 15 cores from a clean clone of `db571e7`.
+and flow checks, and sign-off's early checks on every level. It passed its 7
+targets in 18 minutes on 15 cores from a clean clone of `9962761` with an
+empty home (later commits: documents only).
 
 Other targets:
 
