@@ -659,7 +659,6 @@ repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
   -repair_tns 100 -verbose
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -703,3 +702,9 @@ if {[info exists clock_skew_limit]} {
 }
 
 save_stage 9_cts
+
+# Mirroring in a session of its own, for repeatable results (mirror.tcl).
+# It turns cells in place and moves none, so that a flop's clock pin moves
+# by less than its cell's width after the tree limits above were judged.
+source flow/scripts/mirror.tcl
+mirror_stage 9_cts 1 M5

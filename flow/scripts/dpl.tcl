@@ -21,8 +21,11 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
 save_stage 7_dpl
+
+# Mirroring in a session of its own, for repeatable results (mirror.tcl)
+source flow/scripts/mirror.tcl
+mirror_stage 7_dpl 0 {}

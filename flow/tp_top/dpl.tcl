@@ -36,8 +36,11 @@ foreach round {1 2} {
   estimate_parasitics -placement
 }
 
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
 save_stage 7_dpl
+
+# Mirroring in a session of its own, for repeatable results (mirror.tcl)
+source flow/scripts/mirror.tcl
+mirror_stage 7_dpl 0 {}

@@ -115,7 +115,7 @@ $(eval $(call top_stage_rule,pdn,flow/tp_top/pdn.tcl,2_floorplan.odb,3_pdn.odb,t
 $(eval $(call top_stage_rule,scan,flow/scripts/scan.tcl,3_pdn.odb,4_scan.odb,tp_top-pdn))
 $(eval $(call top_stage_rule,taps,flow/scripts/taps.tcl,4_scan.odb,5_taps.odb,tp_top-scan))
 $(eval $(call top_stage_rule,gpl,flow/tp_top/gpl.tcl,5_taps.odb,6_gpl.odb,tp_top-taps,flow/tp_top/reset_tree.tcl))
-$(eval $(call top_stage_rule,dpl,flow/tp_top/dpl.tcl,6_gpl.odb,7_dpl.odb,tp_top-gpl))
+$(eval $(call top_stage_rule,dpl,flow/tp_top/dpl.tcl,6_gpl.odb,7_dpl.odb,tp_top-gpl,$(MIRROR_TCL_dpl)))
 $(eval $(call top_stage_rule,stitch,flow/tp_top/stitch.tcl,7_dpl.odb,8_stitch.odb,tp_top-dpl,flow/tp_top/backend.tcl))
 $(eval $(call top_stage_rule,cts,flow/tp_top/cts.tcl,8_stitch.odb,9_cts.odb,tp_top-stitch,$(TOP_LATE_TCL) flow/tp_top/htree.tcl))
 $(eval $(call top_stage_rule,grt,flow/scripts/grt.tcl,9_cts.odb,10_grt.odb,tp_top-cts,$(TOP_LATE_TCL) $(TOP_HOOKS)))
