@@ -80,9 +80,6 @@ and the slew split's new nets are, and the final stage passed.
 Results
 =======
 
-Results
-=======
-
 ``make signoff`` ran its sign-off runs after the build, each level whole in
 both modes at every corner, and each level was then run again with the
 release bars (``signoff run --release``, each with its own folder). The

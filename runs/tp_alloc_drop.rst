@@ -193,9 +193,18 @@ again from the tree database of ``tp_alloc_strap_1`` at 6 threads
 and the ECO's first round, run again by make on the same detailed route
 (``tp_alloc_rounds_1``), read the same -1.6777 ps. The tree stage's call of ``optimize_mirroring``
 (1.3% of wire length on the allocator) is therefore what keeps the
-allocator from repeating. Taking it out, or running it in a session that
-has just read the database, changes the tree stage of every level and was
-not done in this pass.
+allocator from repeating.
+
+From ``972910d`` on, the placement and tree stages save their database and
+run ``optimize_mirroring`` in a new session that reads it
+(``flow/scripts/mirror.tcl``). The build from an empty ``build/`` at that
+commit (``tp_alloc_clean_1``) and two more runs of its tree stage from the
+same stitched database at 6 threads (``tp_alloc_cts_rep_3`` and
+``tp_alloc_cts_rep_4``) wrote the same tree database, whose digest begins
+``5ec06ae6``, as does the second of the two runs above. Three runs are
+few for a choice that two runs split before, so the tree stage is shown to
+repeat in these runs only. The placement databases of that build equal
+those of the build before, byte for byte, at both partitions.
 
 Not Checked
 ===========
