@@ -18,12 +18,12 @@ which the INFO register reports.
 The ports, their protocols and the outcome of every conflict are given in the
 Chaudiere-TP Interfaces document, and the behaviour behind them in the
 Chaudiere-TP Specification. The block is signed off at every level (run
-record Release Run). The figures below come from the final databases of the
+record Clean Release Run). The figures below come from the final databases of the
 closing runs ``tp_top_close_1``, ``tp_slice_close_1`` and
 ``tp_alloc_close_1``, which ``make signoff`` built from an empty ``build/``,
 and from the sign-off and hand-off runs on them, except in section Power,
-whose drops come from the release build (``tp_top_rounds_1``,
-``tp_slice_release_1`` and ``tp_alloc_rounds_1``). Each figure names its run.
+whose drops come from the clean release build (``tp_top_clean_1``,
+``tp_slice_clean_1`` and ``tp_alloc_clean_1``). Each figure names its run.
 
 Outline and Pins
 ================
@@ -108,14 +108,14 @@ testbench are given in the next table.
 ============ ========= ============================ ===============================
 Level        Share     Static drop                  Run
 ============ ========= ============================ ===============================
-tp_top       2%        1.39% (worst rail)           ``tp_top_rounds_1``, sign-off
+tp_top       2%        1.39% (worst rail)           ``tp_top_clean_1``, sign-off
                                                     ``build/tp_top/signoff``
-tp_slice     1%        0.74% (VDD), 0.68% (VSS)     ``tp_slice_release_1``, sign-off
+tp_slice     1%        0.74% (VDD), 0.68% (VSS)     ``tp_slice_clean_1``, sign-off
                                                     ``build/tp_slice/signoff``
-tp_alloc     1%        0.44% (worst rail)           ``tp_alloc_rounds_1``, sign-off
+tp_alloc     1%        0.44% (worst rail)           ``tp_alloc_clean_1``, sign-off
                                                     ``build/tp_alloc/signoff``
-Sum          3%        2.13% (top and slice)        ``make ir-sum`` at ``80f5868``
-                                                    on the runs above
+Sum          3%        2.13% (top and slice)        ``make ir-sum`` in ``make
+                                                    signoff`` at ``972910d``
 ============ ========= ============================ ===============================
 
 Every level meets its share, and the sum is within 3%. The allocator's

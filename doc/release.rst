@@ -15,10 +15,9 @@ partition, 41 memory macros and, at synthesis, 73,300 cells, with ``WAYS`` =
 
 The block is signed off: every level passes ``make signoff`` and
 ``signoff run --release`` with SIGNOFF PASS, and the pending list is empty.
-The release was built by make in a clone whose ``build/`` held the databases
-of the build before it, beside the digests of their inputs, so ``build/`` did
-not begin empty; the section Runs gives what ran. Every figure below names
-the run that gave it.
+The release was built by one ``make signoff`` in a fresh clone of
+``972910d`` whose ``build/`` began empty; the section Runs gives what ran.
+Every figure below names the run that gave it.
 
 Contents
 ========
@@ -66,32 +65,32 @@ with the release bars (``--release``), in which an open item fails.
 =========== ====================== ============== ============== ==========================
 Level       Run                    Sign-off       Release run    Folders
 =========== ====================== ============== ============== ==========================
-tp_top      ``tp_top_rounds_1``    SIGNOFF PASS   SIGNOFF PASS   ``build/tp_top/signoff``,
+tp_top      ``tp_top_clean_1``     SIGNOFF PASS   SIGNOFF PASS   ``build/tp_top/signoff``,
                                                                  ``build/tp_top/release``
-tp_slice    ``tp_slice_release_1`` SIGNOFF PASS   SIGNOFF PASS   ``build/tp_slice/signoff``,
+tp_slice    ``tp_slice_clean_1``   SIGNOFF PASS   SIGNOFF PASS   ``build/tp_slice/signoff``,
                                                                  ``build/tp_slice/release``
-tp_alloc    ``tp_alloc_rounds_1``  SIGNOFF PASS   SIGNOFF PASS   ``build/tp_alloc/signoff``,
+tp_alloc    ``tp_alloc_clean_1``   SIGNOFF PASS   SIGNOFF PASS   ``build/tp_alloc/signoff``,
                                                                  ``build/tp_alloc/release``
 =========== ====================== ============== ============== ==========================
 
 The slice passes 29 checks, the allocator 29 and the top 30, ``drc``,
 ``lvs``, ``ir`` and ``levels`` among them. ``make signoff`` ran at
-``f915dbd`` and found every stage whose inputs had not changed since the
-build before it (``tp_slice_release_1``, ``tp_alloc_strap_1`` and
-``tp_top_strap_1``) unchanged; it ran again the ECO stages, the allocator's
-final stage and the top from its link stage, as the run record Release Run
-gives. The partitions' release runs ran beside the top's build and sign-off,
-and the top's beside ``make design-checks``; ``make handoff`` ran after the
-top's sign-off.
+``972910d`` in a fresh clone whose ``build/`` was linked to an empty folder,
+and built every stage of every level, as the run record Clean Release Run
+gives. The partitions' release runs ran beside the allocator's and the top's
+build, and the top's beside its sign-off run in ``make signoff``; ``make
+handoff`` ran after the top's sign-off, in a second clone of
+``3ad8932`` on the same ``build/``, since that commit holds the run
+table's rows of these runs, which the manifests name.
 
 Results
 =======
 
 The targets of the Chaudiere-TP Specification are compared with the figures of
 the runs above in the next table. The flat figures come from ``make
-design-checks`` at ``80f5868`` on the same databases, which passed all 8 of
-the project's own checks. The view figures come from ``make handoff`` at
-``80f5868``, which passed 82 of 82 items.
+design-checks`` in the same ``make signoff``, which passed all 8 of the
+project's own checks. The view figures come from ``make handoff`` at
+``3ad8932``, which passed 82 of 82 items.
 
 ==================================== ================ ======================================
 Target                               Limit            Measured
@@ -125,13 +124,10 @@ Open Items
 No sign-off check is open, and the pending list of ``signoff/`` is empty.
 The items that stand open are listed below.
 
-- The release's ``build/`` did not begin empty, and no rebuild from an empty
-  ``build/`` was run for it.
-- The allocator's tree stage does not repeat exactly at its pinned thread
-  count (``optimize_mirroring`` flips one cell differently from run to run),
-  and one earlier rebuild stopped in its ECO on a short at a memory pin
-  (``tp_alloc_release_1``). A rebuild from an empty ``build/`` may therefore
-  differ from this release.
+- Repeatability rests on few runs. With ``optimize_mirroring`` in a session
+  of its own, the allocator's tree stage wrote the same database in three
+  runs, where two runs with it in the stage's own session had parted before
+  (run record Allocator Static Drop, section Repeatability).
 - The H-tree's branches are not drawn by script, and the taps are not
   balanced again on extracted parasitics; the tap spread meets its limit
   without them.

@@ -188,7 +188,8 @@ taps and flops are the following excerpt.
 Not Done
 ========
 
-- ``build/`` did not begin empty. A rebuild from an empty ``build/`` took 3 hours
+- ``build/`` did not begin empty; the rebuild from an empty ``build/`` was run
+  afterwards (run record Clean Release Run). A rebuild from an empty ``build/`` took 3 hours
   and 21 minutes to the top's GDS in the closing run (run record Closing
   Run), and about an hour of sign-off and checks follows; it was not run in
   this pass, and since the allocator's

@@ -11,39 +11,37 @@ level (`tp_top`), with 41 SRAM macros.
 ![Top level after routing](doc/images/tp_top_layout.png)
 
 The picture shows the routed top level with the partitions as their abstracts
-(run `tp_top_rounds_1`, drawn by `make tp_top-layout-image`). The routed
-allocator of `tp_alloc_rounds_1` is in `doc/images/tp_alloc_routed.png`, and
-the slice of an earlier run, not redrawn, in `doc/images/tp_slice_routed.png`.
+(run `tp_top_clean_1`, drawn by `make tp_top-layout-image`). The routed
+allocator and slice of the same build are in `doc/images/tp_alloc_routed.png`
+and `doc/images/tp_slice_routed.png`.
 
 ## Status
 
-**Every level is signed off.** `make signoff` gave SIGNOFF PASS at
-`tp_slice`, `tp_alloc` and `tp_top`, and `signoff run --release` then gave
-SIGNOFF PASS at each level too (run record Release Run). The pending list is
-empty. The allocator's last setup miss (-1.7 ps in `tp_alloc_strap_1`) is
-closed by a second ECO round, which the ECO stage now runs in a session of
-its own when a round leaves a miss.
+**Every level is signed off, from an empty `build/`.** In a fresh clone of
+`972910d` with `build/` linked to an empty folder, one `make signoff` built
+every level to GDS with its ECO stage, gave SIGNOFF PASS at `tp_slice`,
+`tp_alloc` and `tp_top`, and passed all 8 of the project's own checks
+(`make design-checks`). `signoff run --release` then gave SIGNOFF PASS at
+each level, each with its own folder (run record Clean Release Run). The
+pending list is empty.
 
 | Level | Run | Sign-off folder | Verdict | Release run |
 |---|---|---|---|---|
-| tp_slice | `tp_slice_release_1` | `build/tp_slice/signoff` | **SIGNOFF PASS** (29 checks) | SIGNOFF PASS, `build/tp_slice/release` |
-| tp_alloc | `tp_alloc_rounds_1` | `build/tp_alloc/signoff` | **SIGNOFF PASS** (29 checks) | SIGNOFF PASS, `build/tp_alloc/release` |
-| tp_top | `tp_top_rounds_1` | `build/tp_top/signoff` | **SIGNOFF PASS** (30 checks) | SIGNOFF PASS, `build/tp_top/release` |
+| tp_slice | `tp_slice_clean_1` | `build/tp_slice/signoff` | **SIGNOFF PASS** (29 checks) | SIGNOFF PASS, `build/tp_slice/release` |
+| tp_alloc | `tp_alloc_clean_1` | `build/tp_alloc/signoff` | **SIGNOFF PASS** (29 checks) | SIGNOFF PASS, `build/tp_alloc/release` |
+| tp_top | `tp_top_clean_1` | `build/tp_top/signoff` | **SIGNOFF PASS** (30 checks) | SIGNOFF PASS, `build/tp_top/release` |
 
-The levels were built by make in the clone of the channel-strap build, whose
-`build/` held the databases of `tp_slice_release_1`, `tp_alloc_strap_1` and
-`tp_top_strap_1` beside the digests of their inputs, so `build/` did **not**
-begin empty. Make reran every stage whose inputs' content had changed at
-`c0fb6e3` and `f915dbd` (the ECO stages, the allocator's final stage, and
-the top from its link stage) and found the rest unchanged. The slice's ECO wrote the same
-database byte for byte. The later commits change documents, the run table,
-the pictures and the pending list. A rebuild from an empty `build/` was not
-run, and the allocator's tree stage does not repeat exactly (under Open).
+The build took 4 hours and 22 minutes to the top's GDS, and the sign-off
+runs and own checks about an hour more. `972910d` runs `optimize_mirroring`
+in a session of its own, which made the allocator's tree stage repeat: the
+placement and tree databases of every level equal those of the release run
+before it byte for byte, and every final stage reads the same figures
+(`tp_slice_release_1`, `tp_alloc_rounds_1`, `tp_top_rounds_1`). The later
+commits change documents, the run table and the pictures.
 
-`make design-checks` at `80f5868` on these databases passes all 8 of the
-project's own checks. `make handoff` passes 82 of 82 items, and `make
-flat-report` reads 0 of its 48 items over their limits (run record Release
-Run).
+`make handoff` at `3ad8932` on these databases passes 82 of 82
+items, and `make flat-report` reads 0 of its 48 items over their
+limits (run record Clean Release Run).
 
 **RTL freeze is declared** (Chaudiere-TP Specification, section RTL Freeze):
 later RTL changes need a reason from a report, a review finding or a failing
@@ -65,7 +63,7 @@ Closed:
 - Four-state reset simulation of the top (Icarus), nine cases on the RTL and
   on the routed slice's netlist with the RTL of the other levels.
 - Scan chains stitched by location at every level and flushed through the
-  top's twelve chains on the final netlists of `tp_top_rounds_1` and its
+  top's twelve chains on the final netlists of `tp_top_clean_1` and its
   partitions (50 items).
 - Flat skew at the flops: 79.3 ps at SS and 58.2 ps at FF, against 100 ps.
 - Tap spread 13.4 ps (SS) and 9.6 ps (FF) against 15 ps, insertion 513.5 ps
@@ -93,14 +91,13 @@ Closed:
 
 Open:
 
-- The release run's `build/` did not begin empty (see above). A rebuild of
-  every level from an empty `build/` was not run.
-- The allocator's tree stage does not repeat exactly at its pinned 6
-  threads: `optimize_mirroring` flipped one cell differently in two runs
-  from the same database, and the routes after it differ. One rebuild
-  stopped in the ECO on a short at a memory pin (`tp_alloc_release_1`). The
-  global route and the ECO's first round were seen to repeat (run record
-  Allocator Static Drop, section Repeatability).
+- Repeatability rests on few runs: the allocator's tree stage with
+  mirroring in its own session wrote the same database in three runs
+  (`tp_alloc_clean_1`, `tp_alloc_cts_rep_3`, `tp_alloc_cts_rep_4`), where
+  two runs with mirroring in the stage's session had parted before. The
+  global routes and later databases differ in their bytes from run to run
+  while their figures are equal (run record Allocator Static Drop, section
+  Repeatability).
 - The H-tree's branches are not drawn by script, and the taps are not
   balanced again on extracted parasitics. The tap spread meets its limit
   without them (13.4 ps at SS, 9.6 ps at FF); holding pre-routed H-tree
@@ -114,8 +111,9 @@ Open:
   about 110,000, with `WAYS` already at its maximum of 16. No logic was added
   to reach the estimate.
 - The own checks' note that an earlier stage's database is newer than the
-  final one compares file dates, not contents: it was printed for the slice
-  and the allocator, whose ECO databases were rewritten byte for byte.
+  final one compares file dates, not contents. It was printed in the release
+  run before, for databases rewritten byte for byte; it
+  was not printed in the clean run.
 - Left from the read-through of scripts, because these files are inputs of
   the partitions' stages: run-history comments in the slice's back-end
   settings and in the common partition SDC (the `clk` driver), the guard on
@@ -125,10 +123,10 @@ Open:
 ## Targets and results
 
 Each target of the specification is compared with its measured figure in the
-next table. The figures come from the runs `tp_slice_release_1`,
-`tp_alloc_rounds_1` and `tp_top_rounds_1`, built as given under Status, their
-sign-off runs, and `make design-checks` and `make handoff` at `80f5868` on
-them.
+next table. The figures come from the runs `tp_slice_clean_1`,
+`tp_alloc_clean_1` and `tp_top_clean_1`, built from an empty `build/` at
+`972910d`, their sign-off runs and `make design-checks` in that `make
+signoff`, and `make handoff` at `3ad8932` on them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -152,8 +150,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model tests,
 the reset simulation, sign-off's design, bench, mutant and coverage checks at
 every level, the slice from RTL through global placement with the floorplan
 and flow checks, and sign-off's early checks on every level. It passed its 7
-targets in 18 minutes on 15 cores from a clean clone of `9962761` with an
-empty home (later commits: documents only).
+targets in 18 minutes on 15 cores from a clean clone of `5fbae0c` with an
+empty home (later commits: documents, the run table and pictures only).
 
 Other targets:
 
