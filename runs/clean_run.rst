@@ -13,7 +13,7 @@ signoff``: every level to GDS with its ECO stage, a whole ``signoff run`` of
 each level, then ``make design-checks``. It started at 04:14 UTC. The runs
 are named ``tp_slice_clean_1``, ``tp_alloc_clean_1`` and ``tp_top_clean_1``.
 
-The commit before it, ``972910d``, moves ``optimize_mirroring`` out of the
+Its commit, ``972910d``, moves ``optimize_mirroring`` out of the
 placement and tree stages into a session of its own that reads the saved
 database (run record Allocator Static Drop, section Repeatability). It was
 the only change to a stage's inputs since the release run (run record
@@ -21,7 +21,7 @@ Release Run).
 
 The partitions' stages ran side by side (4 and 6 threads), and the top
 followed their views at 8 threads. The stages' end times are given in the
-next table, in UTC, from the logs of the build.
+next table, in UTC, from the times at which the build wrote each database.
 
 ============ ============ ============ ============ ============ ============
 Level        Tree stage   Global route Detailed     ECO          GDS
