@@ -31,10 +31,9 @@ set boundary_scan_max    5000.0
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 
-# The clock port is driven by the top's H-tree tap buffer, a BUFx16f, here
-# modelled by the strongest mid-size buffer. With the data ports' BUFx2 on
-# it, the allocator's port fed its tree's root and the macro clock buffers
-# directly, and its earliest flop read 43 ps later at SS alone than in the
-# flat reading of the whole block; the slice's tree was matched to the
-# allocator's on that figure.
+# The clock port is driven by the top's H-tree tap buffer (BUFx16f), which
+# is modelled by the strongest mid-size buffer. The port feeds the tree's
+# root and the macro clock buffers directly, so a weak model such as the
+# data ports' BUFx2 would make a partition's clock arrive later when timed
+# alone than in flat timing of the whole block.
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]

@@ -8,11 +8,11 @@
 set scan_columns              8
 set scan_port_buffer          BUFx2_ASAP7_75t_L
 
-# Each scan input passes two port buffers. The flow times its ports from a
-# register chosen near the mean arrival at both corners at once, which at FF
-# stood 9 ps later than sign-off's choice, and the chains start on any leaf
-# of the tree. The second buffer adds about 12 ps at FF to a shift path
-# with nanoseconds to spare.
+# Each scan input passes two port buffers, because the chains start on any
+# leaf of the tree and the flow times its ports from a register near the
+# mean arrival of both corners at once, which at FF can lie later than
+# sign-off's reference. The second buffer adds about 12 ps of hold at FF to
+# a shift path that has nanoseconds of setup to spare.
 set scan_input_stages         2
 set sync_first_stage_pattern  {*_sync.first*}
 
@@ -31,14 +31,14 @@ set macro_clock_buffer        BUFx6f_ASAP7_75t_L
 set macro_clock_pins          {fakeregfile_128x64 {rclk wclk}}
 
 # Leaf clusters are held to 20 um across, in place of the tree builder's own
-# 50 um. A few flops still end up on a leaf whose buffer stands over 30 um
-# away, with a clock slew above 60 ps at TT; see clock_sink_reach.
+# 50 um, to keep the clock slew at the flops under 60 ps at TT. Flops that
+# still land far from their leaf buffer are moved by clock_sink_reach.
 set clock_cluster_diameter    20.0
 
-# The registers' mean arrival is brought to the partitions' common insertion
-# target at SS and FF by buffers ahead of the tree, the allocator's clock
-# latency before it had a target, so that the flops of both partition types
-# fall in one span and events between them meet a like clock
+# Buffers ahead of the tree bring the registers' mean arrival to the
+# insertion target at SS and FF. The allocator has the same target, so that
+# the flops of both partition types fall in one span and events between
+# them meet a like clock.
 set clock_insertion_target    {slow 275.2 fast 160.4}
 set clock_insertion_tolerance {slow 15.0  fast 15.0}
 set clock_skew_limit          {slow 50.0  fast 50.0}
@@ -46,9 +46,9 @@ set clock_delay_buffer        BUFx4_ASAP7_75t_L
 
 # Flops farther than clock_sink_reach from their leaf buffer move to the
 # nearest leaf of their branch, and then a leaf buffer farther than
-# clock_leaf_reach from the centre of its flops moves to it (cts.tcl). Both
-# hold the clock slew at the flops under 60 ps at TT: with the first alone,
-# six flops that joined a leaf 17 to 19.5 um away gave 82.7 ps.
+# clock_leaf_reach from the centre of its flops moves to it (cts.tcl). The
+# second move is needed as well, because a flop that joins a leaf up to
+# 20 um away can still see more than 60 ps of clock slew at TT.
 set clock_leaf_reach          6.0
 set clock_sink_reach          20.0
 
@@ -59,8 +59,8 @@ set macro_clock_lead          40.0
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Hold is repaired with a margin for the difference between the flow's
-# timing and sign-off's, which read 6 ps worse at FF on a port path
+# Hold is repaired with a margin, because sign-off can read a port path at
+# FF about 6 ps worse than the flow's timing does
 set setup_margin              0.0
 set hold_margin               10.0
 
@@ -68,8 +68,9 @@ set hold_margin               10.0
 # Routing
 # ----------------------------------------------------------------------------
 set clock_min_layer           M4
-# At 0.15 on M4 and M5 the global route left 62 overflows at a macro's pin
-# corner, where no horizontal track passes; at 0.10 it left none
+# M4 and M5 give up only 10% of their tracks, because the global route
+# needs their capacity at the macros' pin corners, where no horizontal
+# track passes
 set layer_adjustments         {M2 0.25 M3 0.25 M4 0.10 M5 0.10}
 
 # ----------------------------------------------------------------------------

@@ -24,8 +24,8 @@ set max_routing_layer     M5
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-# At 5.4 um the VSS rails read 1.10% of static drop at a row end beside a
-# macro, against the slice's 1% share
+# The straps stand close because the VSS rails at a row end beside a macro
+# carry the slice's worst static drop, which must stay within its 1% share
 set strap_pitch           4.32
 
 # ----------------------------------------------------------------------------
