@@ -15,18 +15,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_layer-$max_routing_layer
 detailed_route -output_drc $build_dir/reports/11_drt.drc.rpt -verbose 1
 
-# The router's own checker should end with no marker. A few are left to the
-# ECO stage, which routes their nets again from a new global route and
-# stops if any is left; more than a few show a floorplan or global-route
-# fault, which no ECO should hide.
-if {![info exists eco_marker_limit]} {
-  set eco_marker_limit 10
-}
+# The router's own checker should end with no marker. Up to ten are left to
+# the ECO stage, which routes their nets again from a new global route and
+# stops if any is left. More show a floorplan or global-route fault, which
+# no ECO should hide.
 set markers [router_markers $build_dir/reports/11_drt.drc.rpt]
 utl::info FLW 211 "detailed route: $markers violations"
 
 save_stage 11_drt
-if {$markers > $eco_marker_limit} {
+if {$markers > 10} {
   utl::error FLW 212 "$markers routing violations; see $build_dir/reports/11_drt.drc.rpt"
 } elseif {$markers > 0} {
   utl::warn FLW 213 "$markers routing violations left to the ECO; see $build_dir/reports/11_drt.drc.rpt"

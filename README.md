@@ -115,9 +115,8 @@ Open:
   run before, for databases rewritten byte for byte; it
   was not printed in the clean run.
 - Left from the read-through of scripts, because these files are inputs of
-  the partitions' stages: the guard on `eco_marker_limit` that no level
-  sets, and the fixed database unit and row height in the stitch and tree
-  scripts.
+  the partitions' stages: the fixed database unit and row height in the
+  stitch and tree scripts.
 
 ## Targets and results
 
