@@ -170,7 +170,7 @@ proc centre {box} {
 }
 
 proc distance_um {a b} {
-  return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / 1000.0}]
+  return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($::dbu)}]
 }
 
 proc is_clock_buffer {inst} {

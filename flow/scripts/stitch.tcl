@@ -97,14 +97,15 @@ foreach index {0 1} {
 # got in global placement.
 set buffer_master [$db findMaster $scan_port_buffer]
 set buffer_width  [$buffer_master getWidth]
+set row_height    [[[lindex [$block getRows] 0] getSite] getHeight]
 
 proc pin_site {bterm} {
-  global core buffer_width
+  global core buffer_width row_height
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - $buffer_width)}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 270)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
   return [list $x $y]
 }
 

@@ -114,9 +114,6 @@ Open:
   final one compares file dates, not contents. It was printed in the release
   run before, for databases rewritten byte for byte; it
   was not printed in the clean run.
-- Left from the read-through of scripts, because these files are inputs of
-  the partitions' stages: the fixed database unit and row height in the
-  stitch and tree scripts.
 
 ## Targets and results
 
