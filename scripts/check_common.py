@@ -11,6 +11,8 @@ import subprocess
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+# Stage databases are read from build/, or from the folder in CHECK_BUILD
+BUILD = ROOT / os.environ.get("CHECK_BUILD", "build")
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 KIT = FLOW_HOME / "platforms/asap7"
 LIB_DIR = KIT / "lib/NLDM"
@@ -86,7 +88,7 @@ def shown(path):
 
 def latest_database(level, build=None, stages=STAGES):
     """The newest stage database of a level with the stamp of a good run, as (stage, path)."""
-    folder = Path(build or ROOT / "build") / level
+    folder = Path(build or BUILD) / level
     for stage in stages:
         database = folder / f"{stage}.odb"
         stamp = folder / f"{stage}.odb.sha256"
@@ -275,15 +277,39 @@ def signoff_views(level, pattern=SIGNOFF_READ):
     return files, None
 
 
-def newer_stages(level, stage):
-    """Earlier stages whose databases are newer than this one, a sign of a rerun."""
-    folder = ROOT / "build" / level
-    database = folder / f"{stage}.odb"
-    if stage not in STAGES or not database.is_file():
+def recorded_digest(record, database):
+    """The digest that a stage's record of its inputs gives for a database of its level, or None."""
+    for line in record.read_text().splitlines():
+        value, _, path = line.partition("  ")
+        if Path(path).name == database.name and Path(path).parent.name == database.parent.name:
+            return value
+    return None
+
+
+def rerun_notes(level, stage):
+    """Earlier stages whose databases differ from those that the stages after them were built from.
+
+    Each stage's stamp records the digest of every input (flow/scripts/stamp.sh),
+    so a database rewritten with the same content raises no note.
+    """
+    folder = BUILD / level
+    if stage not in STAGES or not (folder / f"{stage}.odb").is_file():
         return []
-    time = database.stat().st_mtime
-    return [earlier for earlier in STAGES[STAGES.index(stage) + 1:]
-            if (folder / f"{earlier}.odb").is_file() and (folder / f"{earlier}.odb").stat().st_mtime > time]
+    notes = []
+    chain = STAGES[STAGES.index(stage):]
+    for later, earlier in zip(chain, chain[1:]):
+        database = folder / f"{earlier}.odb"
+        if not database.is_file():
+            continue
+        record = folder / f"{later}.odb.inputs"
+        if later != stage and not (folder / f"{later}.odb.sha256").is_file():
+            notes.append(f"{level}: {later} has no stamp, so the flow is being rerun")
+        elif not record.is_file():
+            notes.append(f"{level}: {later} has no record of its inputs, so {earlier} is not compared")
+        elif recorded_digest(record, database) != digest(database):
+            notes.append(f"{level}: {earlier} is not the database that {later} was built from, "
+                         "so the flow is being rerun")
+    return notes
 
 
 KINDS = {"signoff": "extracted by sign-off", "flow": "extracted by the flow", "placed": "placed, estimated"}
@@ -333,16 +359,14 @@ def level_source(level, databases, work, pattern=SIGNOFF_READ, spef=True):
         return None, f"{level} has no database"
     notes = []
     if not given:
-        newer = newer_stages(level, stage)
-        if newer:
-            notes.append(f"{level}: {', '.join(newer)} newer than {stage}, so the flow is being rerun")
+        notes += rerun_notes(level, stage)
     if not given and stage == "final":
         files, problem = signoff_views(level, pattern)
         if files:
             return LevelSource(level, stage, "signoff", files["netlist"],
                                {corner: files[corner] for corner in ALL_CORNERS}, notes), None
         notes.append(f"{level}: sign-off's extraction not read, {problem}")
-        folder = ROOT / "build" / level
+        folder = BUILD / level
         final = [folder / "final.v", folder / "final.spef"]
         if all(path.is_file() for path in final) and \
                 min(path.stat().st_mtime for path in final) >= database.stat().st_mtime:

@@ -7,11 +7,12 @@ import argparse
 import json
 import os
 import re
+import shutil
 import sys
 from pathlib import Path
 
-from check_common import (CLOCK_TREE, FLOORPLANNED, FLOW_HOME, ROOT, Tally, latest_database, level_source,
-                          missing_tools, run_tool, shown)
+from check_common import (CLOCK_TREE, FLOORPLANNED, FLOW_HOME, ROOT, STAGES, Tally, latest_database,
+                          level_source, missing_tools, run_tool, shown)
 
 CHECK_TIMEOUT_S = 7200
 
@@ -135,6 +136,38 @@ def scan_case(work):
     return prepare
 
 
+def rerun_case(changed, work):
+    """The slice's latest stage with a tree before final, in a build folder of its own, beside
+    the database that it was built from, copied again byte for byte or written with a fault."""
+    def prepare():
+        stage, database = latest_database("tp_slice", stages=CLOCK_TREE[1:])
+        if database is None:
+            return None, "tp_slice has no database with a clock tree"
+        earlier = STAGES[STAGES.index(stage) + 1]
+        source = database.with_name(f"{earlier}.odb")
+        record = database.with_name(f"{stage}.odb.inputs")
+        if not source.is_file() or not record.is_file():
+            return None, f"missing {shown(source)} or {shown(record)}"
+        folder = work / f"rerun_{'changed' if changed else 'same'}"
+        shutil.rmtree(folder, ignore_errors=True)
+        (folder / "tp_slice").mkdir(parents=True)
+        for path in (database, database.with_name(f"{stage}.odb.sha256"), record):
+            shutil.copyfile(path, folder / "tp_slice" / path.name)
+        target = folder / "tp_slice" / source.name
+        if changed:
+            made, problem = make_database("hold", source, target, work)
+            if problem:
+                return None, problem
+            fault, expected = f"{earlier} with {made}", rf"^NOTE tp_slice: {earlier} is not the database that {stage}"
+        else:
+            shutil.copyfile(source, target)
+            fault, expected = f"{earlier} copied after {stage}", r"\ANOT RUN tp_slice: measured on "
+        return (f"tp_slice {stage}, {fault}",
+                check("clock_tree.py", "--level", "tp_slice", "--out", folder / "clock_tree"),
+                expected, 1, {"CHECK_BUILD": str(folder)})
+    return prepare
+
+
 def flat_case(work):
     def prepare():
         sdc = work / "tp_top_hold_300.sdc"
@@ -181,6 +214,8 @@ def main():
         ("check-flow", partition_check_case(
             "supply", "check_flow.tcl", r"^FAIL supply: \S+/VDD not on a POWER net", work, "func")),
         ("scan-shift", scan_case(work)),
+        ("rerun-note changed", rerun_case(True, work)),
+        ("rerun-note same", rerun_case(False, work)),
         ("flat-timing", flat_case(work)),
     ]
 

@@ -7,12 +7,14 @@
 # stamp.sh write OUTPUT "INPUTS"   record the inputs of a good run
 #
 # The digest covers the names and contents of INPUTS and the text of
-# STAMP_SETTINGS, and is kept in OUTPUT.sha256.
+# STAMP_SETTINGS, and is kept in OUTPUT.sha256. The digest of each input is
+# kept in OUTPUT.inputs, which the design checks read.
 
 action=$1
 output=$2
 inputs=$3
 stamp=$output.sha256
+record=$output.inputs
 
 for file in $inputs; do
   if [ ! -f "$file" ]; then
@@ -33,9 +35,11 @@ case $action in
   check)
     if [ -f "$output" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
       echo "$output: inputs unchanged"
+      # A stamp from before the records were kept gets its record here
+      [ -f "$record" ] || sha256sum $inputs > "$record"
       exit 0
     fi
-    rm -f "$stamp"
+    rm -f "$stamp" "$record"
     exit 1
     ;;
   write)
@@ -43,6 +47,7 @@ case $action in
       echo "stamp.sh: $output was not written" >&2
       exit 2
     fi
+    sha256sum $inputs > "$record"
     echo "$digest" > "$stamp"
     ;;
   *)

@@ -110,10 +110,6 @@ Open:
 - The design is smaller than the estimate: 73,300 cells at synthesis against
   about 110,000, with `WAYS` already at its maximum of 16. No logic was added
   to reach the estimate.
-- The own checks' note that an earlier stage's database is newer than the
-  final one compares file dates, not contents. It was printed in the release
-  run before, for databases rewritten byte for byte; it
-  was not printed in the clean run.
 
 ## Targets and results
 
