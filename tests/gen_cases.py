@@ -14,8 +14,8 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
 from model import (  # noqa: E402
-    Config, FIRST_LOOKUP, FIRST_RECORD_EDGE, Partitioner, allocate, curve_points, hash_page, miss_curve,
-    pack_port, pack_record, quota_words,
+    Config, FIRST_LOOKUP, FIRST_RECORD_EDGE, Partitioner, Slice, allocate, curve_points, hash_page, is_sampled,
+    miss_curve, pack_port, pack_record, quota_words,
 )
 
 CASES  = ROOT / "tests" / "cases"
@@ -1457,6 +1457,156 @@ RUNS = [
 ]
 
 
+# ============================================================================
+# Tag slice bench
+# ============================================================================
+
+# Formats shared with tb/tp_slice_tb.sv. Stimulus line m holds
+# {cfg_sample_shift[2:0], rst_n, rec_in[111:0]} as the slice samples them at
+# edge m. Class line m holds the codes {lane 1, lane 0} of the two records of
+# that line, which the bench checks at rec_out after edge m+5.
+SLICE_PLAN_WAYS        = 0
+SLICE_PLAN_PORT        = 1
+SLICE_PLAN_LINES       = 2
+SLICE_PLAN_WATCHDOG_US = 3
+SLICE_PLAN_WORDS       = 8
+SLICE_LINES            = 4096
+
+# Slice stages S1 to S6
+SLICE_LATENCY = 5
+
+# Edges before each reset with a served lookup on both lanes, one a bank
+SLICE_APART = 24
+
+
+class SliceTraffic:
+    """Records of one port, into one set of each bank for each local device.
+
+    Each set is drawn evenly from two pages more than ways, so lookups hit at
+    every stack position as well as miss.
+    """
+
+    def __init__(self, rng, port, ways):
+        self.rng = rng
+        self.port = port
+        self.pages = {}
+        for device in range(4):
+            for bank in (0, 1):
+                self.pages[device, bank] = set_pages(rng, rng.randrange(bank, 64, 2), ways + 2)
+
+    def lookup(self, bank, shift=0):
+        """A bound record into the bank, with a page sampled at the shift."""
+        while True:
+            device = self.rng.randrange(4)
+            page = self.rng.choice(self.pages[device, bank])
+            if is_sampled(hash_page(page)[2], shift):
+                return record(self.rng, 4 * self.port + device, page, self.rng.randrange(2))
+
+    def misbound(self):
+        device = 4 * ((self.port + 1 + self.rng.randrange(3)) % 4) + self.rng.randrange(4)
+        return record(self.rng, device, self.rng.getrandbits(44), self.rng.randrange(2))
+
+    def any_record(self, bank):
+        roll = self.rng.random()
+        if roll < 0.08:
+            return idle_record(self.rng)
+        if roll < 0.14:
+            return self.misbound()
+        return self.lookup(bank)
+
+    def mixed(self):
+        """Both lanes free, lane 1 in lane 0's bank one time in three."""
+        bank = self.rng.randrange(2)
+        other = bank if self.rng.random() < 0.33 else 1 - bank
+        return self.any_record(bank), self.any_record(other)
+
+    def apart(self, shift):
+        """Two lookups that are both served."""
+        bank = self.rng.randrange(2)
+        return self.lookup(bank, shift), self.lookup(1 - bank, shift)
+
+
+def slice_resets(ways):
+    """Slice resets in traffic that keeps both event registers and both
+    banks' write-backs busy, with the model's classes before and after.
+
+    The slice first samples its rst_n high at edge Q = R+2, so a record at its
+    input at edge m stands at the model's edge m-Q. Records at the input from
+    edge F-4 to edge Q, for a reset first sampled low at F, are lost or
+    ignored. Edge Q+1 is left idle, because the top delivers its first record
+    one edge later.
+    """
+    name = "slice_resets"
+    rng = random.Random(311)
+    port = 1
+    traffic = SliceTraffic(rng, port, ways)
+    eras = [(40, 0, 300), (40, 2, 260), (57, 0, 240)]
+    stimulus, codes, classes_seen = [], [], []
+
+    def add(shift, reset_n, lanes, classes):
+        stimulus.append("%029x" % ((shift << 113) | (reset_n << 112) | pack_port(*lanes)))
+        codes.append("".join("%02x" % class_byte(klass) for klass in reversed(classes)))
+
+    def served(klass):
+        return klass is not None and (klass < ways or klass == 16)
+
+    for era_index, (length, shift, busy) in enumerate(eras):
+        last_era = era_index == len(eras) - 1
+
+        # Records in flight at the fall are lost
+        fall = len(stimulus)
+        for line in range(max(0, fall - SLICE_LATENCY + 1), fall):
+            codes[line] = "%02x%02x" % (CODE_IDLE, CODE_IDLE)
+
+        # Reset, with valid records that the slice must ignore
+        for _ in range(length):
+            add(shift, 0, traffic.mixed(), (None, None))
+        release = len(stimulus)
+        add(shift, 1, traffic.mixed(), (None, None))
+        add(shift, 1, (idle_record(rng), idle_record(rng)), (None, None))
+
+        # Sweep, then lookups
+        model = Slice(port, ways)
+        for edge in range(2, FIRST_LOOKUP + busy):
+            close = not last_era and edge >= FIRST_LOOKUP + busy - SLICE_APART
+            lanes = traffic.apart(shift) if close else traffic.mixed()
+            classes, _ = model.step(edge, lanes, shift)
+            if close and not all(served(klass) for klass in classes):
+                raise SystemExit("gen_cases: %s does not serve both lanes before a reset" % name)
+            classes_seen.extend(classes)
+            add(shift, 1, lanes, classes)
+
+    for _ in range(2 * SLICE_LATENCY):
+        add(0, 1, (idle_record(rng), idle_record(rng)), (None, None))
+
+    # Every kind of class shows
+    seen = set(classes_seen)
+    for wanted, what in ((16, "a miss"), (30, "a drop"), (31, "a record that is not a lookup")):
+        if wanted not in seen:
+            raise SystemExit("gen_cases: %s has no %s" % (name, what))
+    if not {0, ways // 2, ways - 1} <= seen:
+        raise SystemExit("gen_cases: %s misses hits at positions 0, %d or %d" % (name, ways // 2, ways - 1))
+    if len(stimulus) > SLICE_LINES:
+        raise SystemExit("gen_cases: %s has %d lines" % (name, len(stimulus)))
+
+    plan = [0] * SLICE_PLAN_WORDS
+    plan[SLICE_PLAN_WAYS] = ways
+    plan[SLICE_PLAN_PORT] = port
+    plan[SLICE_PLAN_LINES] = len(stimulus)
+    plan[SLICE_PLAN_WATCHDOG_US] = 20
+    files = {"plan": ["%08x" % word for word in plan], "stimulus": stimulus, "classes": codes}
+    for kind, lines in files.items():
+        path = CASES / ("%s_%s.hex" % (name, kind))
+        path.write_text("\n".join([BANNER] + lines) + "\n")
+    print("%-15s lines %6d  lookups %5d  hits %5d  drops %4d" % (
+        name, len(stimulus), sum(served(klass) for klass in classes_seen),
+        sum(served(klass) and klass != 16 for klass in classes_seen), classes_seen.count(30)))
+    return name
+
+
+SLICE_RUNS = [slice_resets]
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     ways = rtl_ways()
@@ -1471,6 +1621,10 @@ def main():
         print("%-15s eras %d  lines %6d  ops %5d  quota words %s" % (
             case.name, len(case.eras), sum(len(era.lines) for era in case.eras), len(case.script),
             [len(words) for words in simulation.quotas]))
+    for build in SLICE_RUNS:
+        if wanted and build.__name__ not in wanted:
+            continue
+        written.add(build(ways))
 
     # Files of runs that no longer exist
     if not wanted:
