@@ -47,6 +47,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched by placement after synthesis, and the RTL ties scan_out low"
 
+# Slice bench at the partition's own ports, for the event registers and
+# write-back across a reset, which the allocator's clear hides from the top's
+# ports. It counts for mutants and coverage, and not at a release run.
+[[extra_bench]]
+top      = "tp_slice_tb"
+files    = ["tb/tp_slice_tb.sv"]
+plusargs = ["+test=slice_resets"]
+
 # Power on the sustained workload, between the figures that the bench prints
 [power]
 workload = "test=workload"
