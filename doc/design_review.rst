@@ -255,3 +255,85 @@ of the gate's clock pin, shift mode with ``scan_en`` held and the split
 scan-enable nets, the group balance made at SS only against the skew at FF,
 insertion under 600 ps with about 58 ps to spare at SS, and the ``clk`` pin's
 driver model now that the port feeds only the first delay buffer.
+
+
+Mutants Left by the Benches
+===========================
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic at
+each level, and the benches must catch 26 and 14 of them. A mutant that a
+proof from a start of zeros shows to change no output is redrawn. The proof
+gives up after about a minute, so a mutant that it cannot settle in that time
+counts as a survivor, and the counts can differ from one machine to another.
+
+The tag slice testbench (``tb/tp_slice_tb.sv``) drives the slice's own ports
+and was added to the sign-off configuration of ``tp_slice`` as an extra bench.
+An extra bench counts for the mutant and coverage checks but not at a release
+run, where the top-level testbench binds alone. The counts at the frozen RTL,
+before and after that bench, are given in the next table as mutants caught
+over all modules and in control logic.
+
+========= =================== =================== ==============================
+Level     Before              After               Proved equivalent, redrawn
+========= =================== =================== ==============================
+tp_slice  30 of 30, 19 of 20  30 of 30, 20 of 20  12
+tp_alloc  27 of 30, 19 of 20  27 of 30, 19 of 20  none
+tp_top    29 of 30, 19 of 20  29 of 30, 19 of 20  4, 29 and 91
+========= =================== =================== ==============================
+
+The survivors are listed in the next table by level and by the number of
+sign-off's draw. Mutant 12 of ``tp_slice`` was proved equivalent on the
+machine of these runs, and it survives where the proof runs out of time, so it
+is listed as well. Proved means that the proof settled the mutant. Equivalent
+means that the mutant changes no output of its level for any inputs after a
+reset, for the reason given, while the proof did not finish.
+
+=== ========================================== ========== ========================================== ==============================
+ID  Surviving mutant                           Verdict    Answer or reason                           Covered by
+=== ========================================== ========== ========================================== ==============================
+M1  tp_slice 12, ``tp_slice_bank.sv:215``.     proved     ``s3_valid`` is cleared at the first reset slice bench run slice_resets,
+    Bank 0's ``wb_valid`` is not reset, so it             edge, so ``wb_valid`` stays high for one   resets with both banks'
+    follows ``s3_valid`` for one edge into a              edge at most. In that edge the sweep       write-backs pending, which
+    reset.                                                already drives the bank's write enable,    cannot fail on it
+                                                          row and data, and the previous-set
+                                                          register that it also loads is written
+                                                          again before a lookup reads it.
+M2  tp_slice 98, ``tp_slice.sv:239``. Lane 1's caught     The held event leaves on ``evt_lane1`` at  slice bench run slice_resets
+    S5 event register is not reset and keeps a            the first edge after the reset, while the
+    served lookup's event through a reset.                allocator's clear sweep overwrites its
+                                                          count, so no port of the top shows it. The
+                                                          slice bench checks that a record lost in a
+                                                          reset leaves no event at the slice's
+                                                          ports.
+M3  tp_alloc 7, ``tp_alloc_engine.sv:578`` and equivalent Vertex 16 is set only by the last          none, no output changes
+    ``583``. Every pop of a hull vertex also              comparison of a hull, in the same edge as
+    clears vertex 16.                                     any pop there, and the set wins. Before
+                                                          that edge the bit is already zero.
+M4  tp_alloc 16, ``tp_alloc_lane.sv:189``. Bit survives   The count must pass 2^19. Each scan loses  none
+    19 of lane 0's lost-event count stuck at              68 events a lane, so even with an event at
+    0.                                                    every edge this takes 7,711 epochs of
+                                                          about 1,300 cycles, 10^7 cycles in all. A
+                                                          trial bench at the allocator's ports that
+                                                          did so took 14 s on the RTL and 20 to 39 s
+                                                          on the mutated netlist, against 40 s for
+                                                          all runs of a bench together.
+M5  tp_alloc 29, ``tp_alloc.sv:391``. Bit 31   survives   A read count reaches 2^31 only after 2^31  none
+    of a read count stuck at 0 in the register            events on one counter word, more than two
+    read data.                                            seconds of traffic at 1 GHz.
+M6  tp_alloc 93, ``tp_alloc.sv:415``. Bit 5 of equivalent The wait then counts 0, 33, 2, 35 and so   none, no output changes
+    the register read's wait increment                    on, reaches 32 first after 32 increments
+    inverted.                                             as the correct count does, and stops
+                                                          there.
+M7  tp_top 28, ``tp_alloc_engine.sv:303``. Bit equivalent The allocator holds at most four credits,  none, no output changes
+    0 of the credit count stuck at 0 in the               one for each word of the quota station,
+    end-of-epoch compare, so a count of 5                 and a credit returns only for a word that
+    would also end an epoch.                              it sent.
+M8  tp_top 102, ``tp_alloc_engine.sv:171``.    equivalent Outside the search the step count is zero, none, no output changes
+    The search's compare is enabled in every              or 35 in the grant state, except before
+    state.                                                the first search after power-up. A winner
+                                                          loaded outside the search is never used,
+                                                          because every search starts with none.
+=== ========================================== ========== ========================================== ==============================
+
+No short run can catch mutants M4 and M5. Long counters leave survivors of
+this kind, and the bars allow for them.
