@@ -183,7 +183,7 @@ and Python 3 with pytest.
 | `rtl/` | SystemVerilog, one module per file |
 | `sim/` | simulation models of the two memories |
 | `model/` | Python reference model |
-| `tb/` | testbench and the reset simulation bench |
+| `tb/` | top-level testbench, tag slice testbench and the reset simulation bench |
 | `tests/` | model tests, case generator and generated cases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis settings and the implementation stages |
