@@ -32,6 +32,11 @@ set row_height  [expr {double([$site getHeight]) / $dbu}]
 set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width  [expr {ceil(sqrt($core_target / $core_aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
+
+# A level whose outline is frozen keeps it, and the utilization follows
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

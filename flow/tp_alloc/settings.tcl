@@ -9,6 +9,9 @@ set macro_masters         {fakeregfile_128x64 fakeram_256x64}
 set core_utilization      0.54
 set core_aspect           0.54
 set core_margin           1.08
+# Core of the outline frozen with the RTL (um), first sized from the
+# synthesized area at the utilization and aspect above
+set core_size             {150.012 81.270}
 set macro_halo            2.0
 set macro_channel         10.0
 

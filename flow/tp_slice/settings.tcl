@@ -9,6 +9,9 @@ set macro_masters         {fakeregfile_128x64}
 set core_utilization      0.52
 set core_aspect           1.0
 set core_margin           1.08
+# Core of the outline frozen with the RTL (um), first sized from the
+# synthesized area at the utilization and aspect above
+set core_size             {82.998 83.160}
 set macro_halo            2.0
 set macro_channel         10.0
 set pair_gap              12.0
