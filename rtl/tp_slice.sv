@@ -188,30 +188,53 @@ module tp_slice #(
   // ==========================================================================
 
   logic [1:0]  s3_valid;
-  logic [54:0] s3_payload [2];
+  logic [2:0]  s3_route [2];
   logic [1:0]  s3_served;
   logic        s3_dropped;
   logic [1:0]  s3_bind_error;
   logic [1:0]  s3_bank;
 
   logic [1:0]  s4_valid;
-  logic [54:0] s4_payload [2];
+  logic [2:0]  s4_route [2];
   logic [1:0]  s4_served;
   logic        s4_dropped;
   logic [1:0]  s4_bind_error;
   logic [1:0]  s4_bank;
 
   logic [1:0]  s5_valid;
-  logic [54:0] s5_payload [2];
   logic [8:0]  s5_event [2];
   logic        s5_dropped;
   logic [1:0]  s5_bind_error;
 
   logic [1:0]  s6_valid;
-  logic [54:0] s6_payload [2];
   logic [8:0]  s6_event [2];
   logic        s6_dropped;
   logic [1:0]  s6_bind_error;
+
+  // Payload delay line
+  // From S3 to S5 the payload waits in one of three slots, written in turn,
+  // and S6 takes the slot that is written again at the same edge. Each slot
+  // is clocked once in three cycles, where three stages were clocked in
+  // every cycle.
+  logic [2:0] slot;
+  logic [2:0] slot_clk;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot <= 3'b001;
+    end else begin
+      slot <= {slot[1:0], slot[2]};
+    end
+  end
+
+  for (genvar index = 0; index < 3; index++) begin : g_slot_gate
+    tp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (slot[index]),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk[index])
+    );
+  end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_back
     logic [4:0] lane_class;
@@ -225,7 +248,25 @@ module tp_slice #(
                       : (lane == 1 && s4_dropped) ? CLASS_DROPPED
                       :                             CLASS_NONE;
 
-    assign lane_event = {1'b1, s4_payload[lane][54], s4_payload[lane][51:50], lane_class};
+    assign lane_event = {1'b1, s4_route[lane], lane_class};
+
+    logic [54:0] held [3];
+    logic [54:0] s6_payload;
+
+    for (genvar index = 0; index < 3; index++) begin : g_slot
+      logic [54:0] slot_data;
+
+      always_ff @(posedge slot_clk[index]) begin
+        slot_data <= s2_payload[lane];
+      end
+
+      assign held[index] = slot_data;
+    end
+
+    always_ff @(posedge clk) begin
+      s6_payload <= ({55{slot[0]}} & held[0]) | ({55{slot[1]}} & held[1])
+                  | ({55{slot[2]}} & held[2]);
+    end
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -258,17 +299,15 @@ module tp_slice #(
     end
 
     always_ff @(posedge clk) begin
-      s3_payload[lane] <= s2_payload[lane];
-      s3_bank[lane]    <= s2_bank[lane];
-      s4_payload[lane] <= s3_payload[lane];
-      s4_bank[lane]    <= s3_bank[lane];
-      s5_payload[lane] <= s4_payload[lane];
-      s5_class         <= lane_class;
-      s6_payload[lane] <= s5_payload[lane];
-      s6_class         <= s5_class;
+      s3_route[lane] <= {s2_payload[lane][54], s2_payload[lane][51:50]};
+      s3_bank[lane]  <= s2_bank[lane];
+      s4_route[lane] <= s3_route[lane];
+      s4_bank[lane]  <= s3_bank[lane];
+      s5_class       <= lane_class;
+      s6_class       <= s5_class;
     end
 
-    assign rec_out[61*lane +: 61] = {s6_class, s6_valid[lane], s6_payload[lane]};
+    assign rec_out[61*lane +: 61] = {s6_class, s6_valid[lane], s6_payload};
   end
 
   // ==========================================================================

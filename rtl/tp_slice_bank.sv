@@ -36,8 +36,13 @@ module tp_slice_bank #(
   logic        match_loop;
   logic        match_previous;
 
-  assign match_loop     = s3_valid && lookup_row == s3_row;
-  assign match_previous = wb_valid && lookup_row == wb_row;
+  logic        forward_loop;
+  logic        forward_previous;
+
+  assign match_loop       = s3_valid && lookup_row == s3_row;
+  assign match_previous   = wb_valid && lookup_row == wb_row;
+  assign forward_loop     = lookup_valid && match_loop;
+  assign forward_previous = lookup_valid && !match_loop && match_previous;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -47,8 +52,8 @@ module tp_slice_bank #(
       take_macro    <= 1'b0;
     end else begin
       s3_valid      <= lookup_valid;
-      take_loop     <= lookup_valid && match_loop;
-      take_previous <= lookup_valid && !match_loop && match_previous;
+      take_loop     <= forward_loop;
+      take_previous <= forward_previous;
       take_macro    <= lookup_valid && !match_loop && !match_previous;
     end
   end
@@ -182,16 +187,18 @@ module tp_slice_bank #(
     .gated_clk (wb_clk)
   );
 
+  // The forwarding copies load only at the edge that selects them for the
+  // next lookup, since current_set masks them in every other cycle
   tp_clock_gate u_gate_loop (
     .clk       (clk),
-    .enable    (s3_valid),
+    .enable    (forward_loop),
     .scan_en   (scan_en),
     .gated_clk (loop_clk)
   );
 
   tp_clock_gate u_gate_previous (
     .clk       (clk),
-    .enable    (wb_valid),
+    .enable    (forward_previous),
     .scan_en   (scan_en),
     .gated_clk (previous_clk)
   );
