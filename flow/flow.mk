@@ -226,3 +226,18 @@ ci-flow: tp_slice-gpl
 
 .PHONY: partitions
 partitions: $(addsuffix -dpl,$(PARTITIONS))
+
+# ----------------------------------------------------------------------------
+# Digests of a build, for comparison with a rebuild elsewhere
+# ----------------------------------------------------------------------------
+DIGEST_FILES = $(foreach level,$(LEVELS),$(wildcard $(BUILD_ROOT)/$(level)/*.odb \
+               $(BUILD_ROOT)/$(level)/views/*.lef $(BUILD_ROOT)/$(level)/views/*.lib \
+               $(BUILD_ROOT)/$(level)/1_synth.v $(BUILD_ROOT)/$(level)/final.v \
+               $(BUILD_ROOT)/$(level)/final.spef $(BUILD_ROOT)/$(level)/final.def \
+               $(BUILD_ROOT)/$(level)/final.gds))
+
+.PHONY: digests
+digests:
+	@test -n "$(DIGEST_FILES)" || { echo "digests: no build in $(BUILD_ROOT)" >&2; exit 1; }
+	@echo "Commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo ', with changes')"
+	@sha256sum $(DIGEST_FILES) | sed 's|  $(BUILD_ROOT)/| |'

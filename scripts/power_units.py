@@ -22,14 +22,15 @@ UNITS = {
         ("tag memories",              r"u_regfile",                                                   "memory ports"),
     ],
     "tp_alloc": [
-        ("boundary registers",        r"^(rst_n_q|event_q|epoch_cycles_q|reg_req_q|reg_addr_q|quota_credit_q)", None),
+        ("counter memories",          r"u_counter\.u_macro$",                                          "counter memory ports"),
+        ("curve memory",              r"^u_curve\.u_macro$",                                           "curve memory port"),
+        ("boundary registers",        r"^(rst_n_q|event_q|epoch_cycles_q|reg_req_q|reg_addr_q|quota_credit_q)\b", None),
         ("epoch timer and control",   r"^(wake_count|epoch_limit|timer|tick|epoch_busy|tick_held|overrun_count|epoch_count|scan_)", None),
-        ("configuration latch",       r"^(decay_shift|read_weight|write_weight|total_ways|pages_per_way)", None),
-        ("register port",             r"^(reg_state|reg_ack|reg_rdata|read_lane|read_word|read_half|read_wait)", None),
-        ("count lane registers",      r"^g_lane\[\d\]\.u_lane\.(?!u_counter)",                        "count lane logic"),
-        ("counter memories",          r"u_counter",                                                   "memory ports"),
+        ("configuration latch",       r"^(decay_shift|read_weight|write_weight|total_ways|pages_per_way)\b", None),
+        ("register port",             r"^(reg_state|reg_ack|reg_rdata|read_lane|read_word|read_half|read_wait)\b", None),
+        ("count lane registers",      r"^g_lane\[\d\]\.u_lane\.",                                     "count lane logic"),
         ("curve point registers",     r"^u_curve_points\.",                                           "curve point logic"),
-        ("curve memory port",         r"^(curve_|u_curve\b)",                                         None),
+        ("curve memory port",         r"^curve_",                                                     None),
         ("hull, allocation and quota registers", r"^u_engine\.",                                      "hull, allocation and quota logic"),
     ],
     "tp_top": [
@@ -221,11 +222,12 @@ def main():
     # Sign-off holds the memories at their estimate, which replaces the
     # power that their Liberty gives
     if args.memory_mw is not None:
-        memories = sorted({unit[name] for name, (cell, _) in instances.items()
-                           if not re.match(r"^\w+_ASAP7", cell)})
+        memories = {unit[name] for name, (cell, _) in instances.items()
+                    if not re.match(r"^\w+_ASAP7", cell)}
+        estimate = totals["memories, sign-off's estimate"]
         for name in memories:
-            totals[name][2:5] = [0.0, 0.0, 0.0]
-        totals[memories[0]][2] = args.memory_mw / 1e3
+            estimate[0] += totals.pop(name)[0]
+        estimate[2] = args.memory_mw / 1e3
 
     whole = sum(e[2] + e[3] + e[4] for e in totals.values())
     print(f"{'Unit':36s} {'Cells':>6s} {'Flops':>6s} {'Gated':>6s} {'Edges':>6s} {'New':>6s} "
