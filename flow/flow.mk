@@ -218,6 +218,23 @@ macro-libs:
 	  $(KIT)/lib/NLDM/fakeregfile_128x64.lib $(KIT)/lib/NLDM/fakeram_256x64.lib
 
 # ----------------------------------------------------------------------------
+# Workload power estimate of a stage database
+# ----------------------------------------------------------------------------
+# A development estimate from the tree stage on, never sign-off (Partition
+# Implementation Flow, section Power Estimate). It reads the stage's database
+# as it stands and builds no stage.
+STAGE ?= 10_grt
+
+define power_rule
+.PHONY: $(1)-power-estimate
+$(1)-power-estimate: macro-libs
+	$(PYTHON) scripts/power_estimate.py --level $(1) --stage $(STAGE) --jobs $(call level_cores,$(1)) \
+	  --build $(BUILD_ROOT) --out $(BUILD_ROOT)/$(1)/power_estimate
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call power_rule,$(level))))
+
+# ----------------------------------------------------------------------------
 # CI subset: the slice from RTL through global placement
 # ----------------------------------------------------------------------------
 .PHONY: ci-flow

@@ -168,6 +168,7 @@ Other targets:
 | `make handoff`, `make handoff-fault` | every level's hand-off views with a manifest, read back and compared, and each comparison fed a bad input |
 | `make flat-report` | flat taps, insertion, skew, hold between partitions and the H-tree's wires |
 | `make reset-sim-netlist` | the reset simulation on each level's final netlist, or its synthesized one |
+| `make LEVEL-power-estimate STAGE=10_grt` | a partition's workload power from a stage database, an estimate and not sign-off |
 
 Required tools, all as installed on the build machine: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and
