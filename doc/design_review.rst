@@ -333,7 +333,17 @@ M8  tp_top 102, ``tp_alloc_engine.sv:171``.    equivalent Outside the search the
     state.                                                the first search after power-up. A winner
                                                           loaded outside the search is never used,
                                                           because every search starts with none.
+M9  tp_slice 9 after the forwarding copies'  equivalent A lookup takes a forwarding copy only with  none, no output changes
+    gates, ``tp_slice_bank.sv:44``.                       ``s3_valid`` in the next cycle, because
+    ``lookup_valid`` stuck at 1 in                        only then is a row compared. Without it
+    ``forward_loop``, so the loop copy loads              the selected set reaches no register that
+    and is selected without a lookup.                     an output reads: the write-back gate stays
+                                                          closed and no lane is served.
 === ========================================== ========== ========================================== ==============================
+
+Mutant M9 belongs to the RTL after the slice's power changes, whose draw was
+run on that RTL with the same benches. The other mutants of that draw were
+caught or proved, so the slice reads 29 of 30 and 20 of 20 there.
 
 No short run can catch mutants M4 and M5. Long counters leave survivors of
 this kind, and the bars allow for them.

@@ -141,3 +141,8 @@ tp_alloc_cts_rep_4,tp_alloc,cts,0.0,0.0,5.0,,,4128.1,31119
 tp_slice_clean_1,tp_slice,final,14.7,0.0,9.6,,0,1696.0,10947
 tp_alloc_clean_1,tp_alloc,final,14.4,0.0,10.0,,0,4175.1,31667
 tp_top_clean_1,tp_top,final,5.7,0.0,6.7,,0,2295.9,14541
+tp_slice_rebuild_1,tp_slice,final,14.7,0.0,9.6,,0,1696.0,10947
+tp_slice_power_1,tp_slice,final,25.8,0.0,10.1,,0,1731.1,10907
+tp_slice_power_2,tp_slice,final,6.9,0.0,3.4,,0,1733.5,10958
+tp_slice_power_3,tp_slice,grt,3.6,0.0,-2.7,0,,1733.5,10958
+tp_slice_power_3,tp_slice,final,8.7,0.0,10.0,,0,1738.3,11015

@@ -30,14 +30,23 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Misses at either corner on extracted parasitics
+# Misses at either corner on extracted parasitics. Hold at FF below the
+# floor counts too, since repair after the global route can leave paths
+# between 0 and its margin once they are routed, and sign-off's target is
+# 5 ps.
+if {![info exists eco_hold_floor]} {
+  set eco_hold_floor 5.0
+}
+
 proc misses {} {
+  global eco_hold_floor
   set found {}
   foreach corner {slow fast} {
     if {[set slack [sta::worst_slack -corner $corner -max]] < 0} {
       lappend found "$corner setup $slack ps"
     }
-    if {[set slack [sta::worst_slack -corner $corner -min]] < 0} {
+    set slack [sta::worst_slack -corner $corner -min]
+    if {$slack < 0 || ($corner eq "fast" && $slack < $eco_hold_floor)} {
       lappend found "$corner hold $slack ps"
     }
   }

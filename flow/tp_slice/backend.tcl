@@ -81,3 +81,21 @@ set fill_cells                {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                                FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set physical_cells            [concat TAPCELL_ASAP7_75t_L $fill_cells]
+
+# ----------------------------------------------------------------------------
+# Port hold from sign-off's reference
+# ----------------------------------------------------------------------------
+# The flow counts port budgets from the register nearest the mean arrival at
+# both corners together, and sign-off from the one nearest the mean of each
+# corner alone. With the banks' gated branches the flow's register stood
+# 18 ps earlier at FF on the routed slice, so outputs that met hold here
+# missed by up to 4.6 ps in sign-off. The outputs' hold is repaired against
+# 15 ps more, which with the hold margin leaves sign-off about 7 ps.
+set port_hold_lead            15.0
+
+proc level_flow_constraints {} {
+  global outside port_hold_lead event_output_min output_to_top_min top_output_min
+  set_output_delay {*}$outside -min [expr {$event_output_min - $port_hold_lead}] [get_ports evt_*]
+  set_output_delay {*}$outside -min [expr {$output_to_top_min - $port_hold_lead}] [get_ports {rec_out* stat_*}]
+  set_output_delay {*}$outside -min [expr {$top_output_min - $port_hold_lead}] [get_ports scan_out*]
+}
