@@ -18,7 +18,7 @@ UNITS = {
         ("bank S3 lookup",            r"u_bank\.(s3_|take_)",                                         "bank arbitration"),
         ("bank write-back",           r"u_bank\.(wb_|position)",                                      "tag compare and order update"),
         ("bank forwarding copies",    r"u_bank\.(loop_set|previous_set)",                             "tag compare and order update"),
-        ("record stations S3 to S6",  r"^(g_back\[\d\]\.)?s[3-6]_",                                  "class and event select"),
+        ("record stations S3 to S6",  r"^(g_back\[\d\]\.)?(s[3-6]_|g_slot\[)|^slot\b",             "class and event select"),
         ("tag memories",              r"u_regfile",                                                   "memory ports"),
     ],
     "tp_alloc": [
