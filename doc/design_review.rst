@@ -333,8 +333,8 @@ M8  tp_top 102, ``tp_alloc_engine.sv:171``.    equivalent Outside the search the
     state.                                                the first search after power-up. A winner
                                                           loaded outside the search is never used,
                                                           because every search starts with none.
-M9  tp_slice 9 after the forwarding copies'  equivalent A lookup takes a forwarding copy only with  none, no output changes
-    gates, ``tp_slice_bank.sv:44``.                       ``s3_valid`` in the next cycle, because
+M9  tp_slice 9 of the draw after the slice's   equivalent A lookup takes a forwarding copy only with none, no output changes
+    power changes, ``tp_slice_bank.sv:44``.               ``s3_valid`` in the next cycle, because
     ``lookup_valid`` stuck at 1 in                        only then is a row compared. Without it
     ``forward_loop``, so the loop copy loads              the selected set reaches no register that
     and is selected without a lookup.                     an output reads: the write-back gate stays

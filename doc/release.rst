@@ -19,6 +19,11 @@ The release was built by one ``make signoff`` in a fresh clone of
 ``972910d`` whose ``build/`` began empty; the section Runs gives what ran.
 Every figure below names the run that gave it.
 
+Release 1.0 is rebuilt from a checkout of ``dc4b7a2``, whose flow inputs
+equal those of ``972910d``: ``make signoff`` with ``build/`` linked to an
+empty folder, then ``make handoff`` and ``make flat-report``. Later commits
+on ``main`` belong to release 1.1, which is not yet released.
+
 Contents
 ========
 

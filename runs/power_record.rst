@@ -1,0 +1,188 @@
+============
+Power Record
+============
+
+.. sectnum::
+
+Workload and Figures
+====================
+
+Sign-off's power check runs the testbench's ``workload`` run on each level's
+final netlist with its extracted parasitics, at TT and the signed-off period,
+between the ``workload_start_ns`` and ``workload_end_ns`` figures that the
+bench prints (241 to 8,037 ns, 7,796 cycles). In that window every lane of
+every port carries a valid record in every cycle, each is sampled (1 in 1),
+and the two lanes of a port go to different banks. The memories are held at
+the specification's estimates (``macro_power_mw``), so the figures outside
+them are those that the design can change.
+
+The figures of release 1.0 come from a rebuild of ``dc4b7a2`` from an empty
+``build/`` on this machine (runs ``tp_slice_rebuild_1``, ``tp_alloc_rebuild_1``
+and ``tp_top_rebuild_1``), which gave the same sign-off figures as the clean
+release run. The units are summed from the sign-off run's
+``power/instances.tsv`` by ``scripts/power_units.py``: a register belongs to
+the unit that its name gives, and a logic cell to the nearest register or
+memory that it feeds. The shares of cycles with a clock edge and with new
+data are taken per flop from the run's activity (clock pin and Q or QN
+transitions) and averaged over the unit's flops.
+
+Tag Slice
+=========
+
+Groups
+------
+
+The groups of ``tp_slice_rebuild_1`` are given in the next table.
+
+=================== ========== =========== ========== ==========
+Group               Internal   Switching   Leakage    Total
+                    (mW)       (mW)        (mW)       (mW)
+=================== ========== =========== ========== ==========
+Clock tree                                            2.41
+Sequential                                            5.01
+Combinational                                         3.48
+Outside memories    6.58       4.30        0.03       10.90
+Memories                                              10.81
+Whole slice                                           21.71
+=================== ========== =========== ========== ==========
+
+Leakage outside the memories is 0.025 mW at TT, a quarter of a percent of
+the slice's logic power. Its 13.4% SLVT cells therefore cost almost nothing on
+this corner, and threshold recovery after routing has little to win here.
+
+Units
+-----
+
+The units of the slice are given in the next table, largest first. Edges is
+the share of cycles with a clock edge at the unit's flops, and New the share
+of cycles in which a flop loads a value that differs from the one it holds.
+
+=============================== ====== ====== ====== ====== ====== ==========
+Unit                            Cells  Flops  Gated  Edges  New    Power (mW)
+=============================== ====== ====== ====== ====== ====== ==========
+Clock tree and gates            161                                2.227
+Bank forwarding copies          1024   1024   1024   1.000  0.406  2.015
+Tag compare and order update    4694                               1.699
+Bank write-back                 538    538    512    1.000  0.405  1.135
+Record stations S3 to S6        519    519    0      1.000  0.443  1.092
+Memory ports                    735                                0.609
+S1 input register               739    112    0      1.000  0.470  0.562
+Output logic                    725                                0.461
+Hash and sample select          718                                0.371
+S2 registers                    152    152    0      1.000  0.464  0.334
+Class and event select          656                                0.191
+Bank S3 lookup                  46     46     0      1.000  0.416  0.099
+Bank arbitration                154                                0.086
+Boundary and sweep              75     15     0      1.000  0.000  0.019
+=============================== ====== ====== ====== ====== ====== ==========
+
+The S1 unit holds the input ports' buffers, and the output logic the
+output ports' buffers and the logic that feeds no register.
+
+Largest Consumers
+-----------------
+
+1. The clock tree, 2.23 mW. Its 161 buffers and 6 gates give every one of
+   the 2,411 flops an edge in every cycle, because the gates of the banks'
+   registers open for every lookup, and the workload has one in every
+   cycle. Its wires' switching is 1.57 mW of it.
+2. The banks' forwarding copies, 2.02 mW. ``loop_set`` and ``previous_set``
+   (256 flops each in each bank) are clocked for every lookup, but a lookup
+   selects them only when it meets the row of the one before it (1.4% of
+   cycles) or two before it (1.0%). In every other cycle the forwarding mux
+   masks them.
+3. Tag compare and order update, 1.70 mW. The compare, the aging and the
+   order update of 16 ways work on every lookup. Its AND-OR forwarding mux
+   also switches with the forwarding copies' outputs, which change at 41% of
+   the edges.
+4. The banks' write-back registers, 1.14 mW. The set that every lookup
+   writes back is loaded in every cycle, as the function needs.
+5. The record stations from S3 to S6, 1.09 mW. 330 of their 519 flops carry
+   the payload of both lanes through three stages only to delay it.
+
+Fixes in the Slice
+------------------
+
+The record gives two causes that the design can remove without touching the
+function, and both went into one build, ``tp_slice_power_1`` and its
+successors.
+
+- The forwarding copies load only at the edge that selects them for the
+  next lookup. Their gates take ``forward_loop`` and ``forward_previous``,
+  the same terms that set ``take_loop`` and ``take_previous``, in place of
+  ``s3_valid`` and ``wb_valid``. The forwarding mux masks the copies in every
+  other cycle, so no output changes in any cycle.
+- From S3 to S5 the payload waits in one of three slots, written in turn
+  under a one-hot pointer, and S6 takes the slot that is written again at
+  the same edge. The write and device bits that S4 needs move in three-bit
+  registers. A slot is clocked once in three cycles, where three stages were
+  clocked in every cycle. Four slots from S2 would save a third more, but
+  cost 39.5 um2 at synthesis against 10.8 um2 for three, which the slice's
+  starting utilization band (52% within 0.5 points at its frozen outline)
+  does not hold.
+
+Gating by ``valid`` or by the sample select was dropped. In the workload
+every lane carries a valid, sampled record in every cycle, so it saves
+nothing there. Threshold recovery after routing was dropped for the slice
+too, since leakage outside the memories is 0.025 mW.
+
+The estimate of ``make tp_slice-power-estimate`` at global route judged the
+build before its detailed route. The next table gives it for release 1.0
+(``tp_slice_rebuild_1``) and for ``tp_slice_power_3``, in mW, with the
+memories at their Liberty power and the 9.6 mW estimate of the tool.
+
+============== ========== ========== ========== ==========
+Build          Sequential Combina-   Clock      Total
+                          tional     network
+============== ========== ========== ========== ==========
+1.0 at 10_grt  5.05       3.55       2.56       21.97
+1.1 at 10_grt  2.89       3.80       1.45       18.94
+============== ========== ========== ========== ==========
+
+Outside the memories the estimate falls by 27% at global route, and sign-off
+of the routed slice confirms it. Sign-off of both builds is given in the next
+table, in mW.
+
+=================== ============== ============== ========
+Group               1.0            1.1            Change
+                    (rebuild_1)    (power_3)
+=================== ============== ============== ========
+Clock tree          2.41           1.39           -42%
+Sequential          5.01           2.88           -43%
+Combinational       3.48           3.75           +8%
+Outside memories    10.90          8.02           -26.5%
+Memories            10.81          10.80
+Whole slice         21.71          18.82          -13.3%
+=================== ============== ============== ========
+
+The units of ``tp_slice_power_3`` that changed are given in the next table.
+
+=============================== ====== ====== ====== ====== ====== ===========
+Unit                            Flops  Gated  Edges  New    1.0    1.1
+                                                            (mW)   (mW)
+=============================== ====== ====== ====== ====== ====== ===========
+Clock tree and gates                                        2.227  1.293
+Bank forwarding copies          1024   1024   0.012  0.004  2.015  0.246
+Record stations S3 to S6        534    330    0.588  0.248  1.092  0.686
+Class and event select                                      0.191  0.318
+Tag compare and order update                                1.699  1.727
+=============================== ====== ====== ====== ====== ====== ===========
+
+The combinational group grows by the slots' AND-OR mux, 110 bits wide,
+which switches with the payload, and by the hold buffers on the paths into
+the slots. Those paths start on the register tree and end behind the slot
+gates, whose flops are clocked about 20 ps later at FF, so the routed slice
+holds 1,640 hold buffers in place of 1,282 (6.9% of its cell area against
+5.5%, under the 10% limit). The slice's cell area grows by 2.5%, from
+1,696.0 to 1,738.3 um2, within the 3% that the release allows.
+
+Two misses came up on the way. In ``tp_slice_power_1`` sign-off read -4.6 ps
+of output hold at FF on ``evt_lane1[3]`` and eight more outputs, where the
+flow read +13.4 ps. The flow takes the port budgets from the register
+nearest the mean arrival at both corners together, which stood 18 ps before
+sign-off's choice at FF once most flops sat behind gates, so the slice's
+flow now repairs its outputs' hold against 15 ps more. In
+``tp_slice_power_2`` hold at FF ended at +3.4 ps on the slot paths, because
+global route's repair left them short once routed and the ECO took no round
+for a positive slack. The ECO stage now takes a round when hold at FF is
+below 5 ps, and ``tp_slice_power_3`` reads +7.9 ps in sign-off.
