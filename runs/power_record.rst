@@ -186,3 +186,61 @@ flow now repairs its outputs' hold against 15 ps more. In
 global route's repair left them short once routed and the ECO took no round
 for a positive slack. The ECO stage now takes a round when hold at FF is
 below 5 ps, and ``tp_slice_power_3`` reads +7.9 ps in sign-off.
+
+Allocator
+=========
+
+Estimate of 1.0
+---------------
+
+The allocator's sign-off run of the rebuild had not finished when this
+record was written, so its groups come from ``make
+tp_alloc-power-estimate`` at the tree stage of ``tp_alloc_rebuild_1``, an
+estimate and not sign-off. They are given in the next table, in mW, with the
+memories at their Liberty power and the tool's 11.1 mW estimate.
+
+=================== ========== =========== ========== ==========
+Group               Internal   Switching   Leakage    Total
+=================== ========== =========== ========== ==========
+Sequential          3.41       0.17        0.01       3.59
+Combinational       0.60       0.92        0.06       1.57
+Clock network       2.27       1.95        0.00       4.22
+Memories                                              12.32
+Whole allocator                                       21.71
+=================== ========== =========== ========== ==========
+
+The clock network is the largest consumer outside the memories. Of the
+allocator's 3,496 flops, about 1,440 take an edge in every cycle from the
+ungated register tree, and a census of their names shows most of them idle:
+the lanes' lost-event counts (256 flops), the status counts (64), the curve
+memory's address and data (72), and in the engine the hull, segment and grant
+registers (264), the winner (68) and the page products (52), which load only
+while the engine runs at the end of an epoch, and the curve writer's point
+registers (140).
+
+Clock Gating Trial
+------------------
+
+Each of those groups got a clock gate with the enable that its loads
+already had (a reset, a loss, a count, an access, a point, or the engine's
+state out of idle), with ``scan_en`` on the gates' test input. The top-level
+bench passed, and so did the allocator's mutants and coverage. The tree stage
+then stopped on its skew limit:
+
+::
+
+   [INFO FLW-0196] slow: flops at 245.9 to 360.2 ps, skew 114.4 ps against 70.0 ps
+   [INFO FLW-0196] fast: flops at 142.1 to 221.1 ps, skew 79.0 ps against 70.0 ps
+   [ERROR FLW-0198] clock tree misses its limits: slow skew 114.4 ps, fast skew 79.0 ps
+
+The stage was run again with its stop turned into a message and its flops
+grouped by clock root. The gated groups arrive from 246 to 334 ps at SS, and
+the 547 flops that the ungated register tree keeps arrive from 289 to 360 ps,
+44 ps after the mean of all flops, so the skew comes from the thinned
+register tree and not from the new gates. The estimate on that tree reads
+19.80 mW, 7.47 mW outside the memories against 9.38 mW for 1.0 (20% less),
+most of it in the clock network (3.36 against 4.22 mW) and the sequential
+group (2.49 against 3.59 mW).
+
+The gating is left out of ``main`` until the tree meets its limit with it.
+No setting of the tree builder for the thinned register tree was tried.

@@ -17,13 +17,13 @@ and `doc/images/tp_slice_routed.png`.
 
 ## Status
 
-**Every level is signed off, from an empty `build/`.** In a fresh clone of
+**Release 1.0 is signed off, from an empty `build/`.** In a fresh clone of
 `972910d` with `build/` linked to an empty folder, one `make signoff` built
 every level to GDS with its ECO stage, gave SIGNOFF PASS at `tp_slice`,
 `tp_alloc` and `tp_top`, and passed all 8 of the project's own checks
 (`make design-checks`). `signoff run --release` then gave SIGNOFF PASS at
-each level, each with its own folder (run record Clean Release Run). The
-pending list is empty.
+each level, each with its own folder (run record Clean Release Run). A
+checkout of `dc4b7a2` rebuilds release 1.0, as the release notes say.
 
 | Level | Run | Sign-off folder | Verdict | Release run |
 |---|---|---|---|---|
@@ -31,17 +31,26 @@ pending list is empty.
 | tp_alloc | `tp_alloc_clean_1` | `build/tp_alloc/signoff` | **SIGNOFF PASS** (29 checks) | SIGNOFF PASS, `build/tp_alloc/release` |
 | tp_top | `tp_top_clean_1` | `build/tp_top/signoff` | **SIGNOFF PASS** (30 checks) | SIGNOFF PASS, `build/tp_top/release` |
 
-The build took 4 hours and 22 minutes to the top's GDS, and the sign-off
-runs and own checks about an hour more. `972910d` runs `optimize_mirroring`
-in a session of its own, which made the allocator's tree stage repeat: the
-placement and tree databases of every level equal those of the release run
-before it byte for byte, and every final stage reads the same figures
-(`tp_slice_release_1`, `tp_alloc_rounds_1`, `tp_top_rounds_1`). The later
-commits change documents, the run table and the pictures.
+**Release 1.1, power on the sustained workload, is under way on `main` and
+is not signed off.** Its slice is built and signed off alone; the allocator
+and the top have not been built with it, so no block figure of 1.1 exists
+yet. The power record (run record Power Record) gives where the power of
+1.0 goes and what changed. The state at this commit:
 
-`make handoff` at `3ad8932` on these databases passes 82 of 82
-items, and `make flat-report` reads 0 of its 48 items over their
-limits (run record Clean Release Run).
+- The slice's forwarding copies (`loop_set`, `previous_set`, 1,024 flops)
+  load only at the edge that selects them, and the payload waits from S3 to
+  S5 in three slots written in turn. In `tp_slice_power_3` the slice reads
+  SIGNOFF PASS with 18.82 mW on the workload, 8.02 mW outside the memories
+  against 10.90 mW in 1.0 (27% less), setup +8.7 ps, hold +7.9 ps and
+  2.5% more cell area (1,738.3 um2).
+- The partitions keep the core of their frozen outline, the slice's flow
+  repairs its outputs' hold against sign-off's reference register, and the
+  ECO stage repairs hold at FF below 5 ps.
+- Clock gating of the allocator's idle registers was tried and left out: its
+  tree missed the skew limit (114.4 ps at SS against 70 ps), because the
+  ungated register tree that is left came out 44 ps after the mean.
+- The allocator and the top of 1.0 were rebuilt for their power record, and
+  the release build of 1.1 from an empty `build/` has not been run.
 
 **RTL freeze is declared** (Chaudiere-TP Specification, section RTL Freeze):
 later RTL changes need a reason from a report, a review finding or a failing
@@ -55,8 +64,14 @@ Closed:
   passing at every level, also from all-ones and random gate-level starts of
   the synthesized netlists (gatesim).
 - Mutants at every level (whole sign-off runs): tp_top 29 of 30 and 19 of
-  20 in control logic, tp_alloc 27 of 30 and 19 of 20, tp_slice 30 of 30 and
-  19 of 20.
+  20 in control logic, tp_alloc 27 of 30 and 19 of 20, tp_slice 29 of 30 and
+  20 of 20 with the tag slice testbench (29 of 30 and 19 of 20 by the
+  top-level testbench alone, which binds at a release), at this commit. At
+  release 1.0 the slice read 30 of 30 here; a slower machine left two
+  survivors there, one of which the tag slice testbench now catches. The
+  proof that redraws an equivalent mutant gives up after about a minute, so
+  these counts can vary from one machine to another. Every survivor is
+  answered in the design review, section Mutants Left by the Benches.
 - Line and branch coverage at every level, in CI (tp_top 99.0% and 97.2%,
   tp_alloc 98.5% and 97.1%, tp_slice 99.4% and 98.4%). The points left are
   listed under Open.
@@ -88,16 +103,26 @@ Closed:
   between partitions and the H-tree's routed wires.
 - The reset tree, the scripts merged for the top, and the constraints'
   exceptions with their reasons, as in the earlier passes.
+- Power record of release 1.0 by group and unit for the slice, with its
+  largest consumers and their causes, and an estimate for the allocator (run
+  record Power Record). `make LEVEL-power-estimate` gives a partition's
+  workload power from a stage database; on the slice's final database it
+  equals sign-off's figures to 0.01 mW, and at global route it reads 1.2%
+  high.
 
 Open:
 
-- Repeatability rests on few runs: the allocator's tree stage with
-  mirroring in its own session wrote the same database in three runs
-  (`tp_alloc_clean_1`, `tp_alloc_cts_rep_3`, `tp_alloc_cts_rep_4`), where
-  two runs with mirroring in the stage's session had parted before. The
-  global routes and later databases differ in their bytes from run to run
-  while their figures are equal (run record Allocator Static Drop, section
-  Repeatability).
+- Repeatability. Release 1.0 was built three times from the same flow
+  inputs: the clean release run on an earlier machine, a rebuild on another
+  machine of the same kind, and a rebuild on this one, whose slice was
+  routed a second time from its tree database. Every slice placement and
+  tree database is equal in all of them. The global routes differ in their
+  bytes in every run, though here two of them wrote equal DEF and route
+  guides, and the two detailed routes from them wrote equal databases,
+  netlists and views, the SPEF differing in its date line alone. The slice's
+  final database here equals that of the rebuild elsewhere, and the clean
+  run's differs from both for a reason not found (run record Rebuild
+  Record). The allocator's and the top's rebuild is not yet compared.
 - The H-tree's branches are not drawn by script, and the taps are not
   balanced again on extracted parasitics. The tap spread meets its limit
   without them (13.4 ps at SS, 9.6 ps at FF); holding pre-routed H-tree
@@ -134,6 +159,7 @@ signoff`, and `make handoff` at `3ad8932` on them.
 | Outline aspect | height to width 1:1 to 1.25:1 | 1.250 (240.19 x 300.24 um) | floorplan |
 | Plain channels | at most 12 um | 8.62 to 10.79 um | make design-checks |
 | Cells | about 110,000, 41 macros | 73,300 at synthesis (tp_slice 9,082 x 4, tp_alloc 29,137, tp_top 7,825), 41 macros | sign-off runs above |
+| Power on the workload (TT) | release 1.1: block outside the memories at least 15% below 1.0 | 1.0: block 122.84 mW (`tp_top_clean_1`), slice 21.71 mW, 10.90 mW outside its memories; 1.1 so far: slice 18.82 mW, 8.02 mW outside its memories (`tp_slice_power_3`); block not yet measured | sign-off runs above, run record Power Record |
 
 ## Building and testing
 
@@ -141,8 +167,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model tests,
 the reset simulation, sign-off's design, bench, mutant and coverage checks at
 every level, the slice from RTL through global placement with the floorplan
 and flow checks, and sign-off's early checks on every level. It passed its 7
-targets in 18 minutes on 15 cores from a clean clone of `5fbae0c` with an
-empty home (later commits: documents, the run table and pictures only).
+targets in 18 minutes on 15 cores from a clean clone of `51482e8` with an
+empty home, with builds running beside it (later commits: documents and the
+run table only).
 
 Other targets:
 
