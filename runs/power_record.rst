@@ -190,40 +190,76 @@ below 5 ps, and ``tp_slice_power_3`` reads +7.9 ps in sign-off.
 Allocator
 =========
 
-Estimate of 1.0
----------------
+Groups and Units of 1.0
+-----------------------
 
-The allocator's sign-off run of the rebuild had not finished when this
-record was written, so its groups come from ``make
-tp_alloc-power-estimate`` at the tree stage of ``tp_alloc_rebuild_1``, an
-estimate and not sign-off. They are given in the next table, in mW, with the
-memories at their Liberty power and the tool's 11.1 mW estimate.
+The allocator of ``tp_alloc_rebuild_1`` signed off with the figures of the
+clean release run (SIGNOFF PASS, +14.4 ps setup, +10.0 ps hold, 21.90 mW).
+Its groups are given in the next table, in mW.
 
 =================== ========== =========== ========== ==========
 Group               Internal   Switching   Leakage    Total
 =================== ========== =========== ========== ==========
-Sequential          3.41       0.17        0.01       3.59
-Combinational       0.60       0.92        0.06       1.57
-Clock network       2.27       1.95        0.00       4.22
-Memories                                              12.32
-Whole allocator                                       21.71
+Clock tree                                            4.28
+Sequential                                            3.60
+Combinational                                         1.66
+Outside memories    6.33       3.15        0.09       9.53
+Memories                                              12.36
+Whole allocator                                       21.90
 =================== ========== =========== ========== ==========
 
-The clock network is the largest consumer outside the memories. Of the
-allocator's 3,496 flops, about 1,440 take an edge in every cycle from the
-ungated register tree, and a census of their names shows most of them idle:
-the lanes' lost-event counts (256 flops), the status counts (64), the curve
-memory's address and data (72), and in the engine the hull, segment and grant
-registers (264), the winner (68) and the page products (52), which load only
-while the engine runs at the end of an epoch, and the curve writer's point
-registers (140).
+Its units are given in the next table, largest first.
+
+==================================== ====== ====== ====== ====== ====== ==========
+Unit                                 Cells  Flops  Gated  Edges  New    Power (mW)
+==================================== ====== ====== ====== ====== ====== ==========
+Clock tree and gates                 540                                3.882
+Count lane registers                 1448   1448   1024   0.997  0.111  2.144
+Count lane logic                     7815                               0.766
+Hull, allocation and quota registers 722    722    276    0.628  0.003  0.574
+Counter memory ports                 2658                               0.408
+Output logic                         518                                0.394
+Boundary registers                   854    119    0      1.000  0.196  0.322
+Curve point registers                863    863    661    0.261  0.003  0.305
+Curve point logic                    7236                               0.245
+Epoch timer and control              791    162    0      1.000  0.013  0.215
+Curve memory port                    543    74     0      1.000  0.013  0.103
+Register port                        1531   54     0      1.000  0.000  0.094
+Hull, allocation and quota logic     5855                               0.082
+==================================== ====== ====== ====== ====== ====== ==========
+
+The five largest consumers outside the memories are these.
+
+1. The clock tree, 3.88 mW. Its 540 buffers and 26 gates span the whole
+   partition, across the row of eight counter memories, and give edges in
+   every cycle to the 1,481 flops of the ungated register tree.
+2. The count lanes' registers, 2.14 mW. Their write-back and older words
+   (1,024 flops behind gates) load on every event, which the workload sends
+   in every cycle, but the 424 flops beside them, 256 of them the lost-event
+   counts, take an edge in every cycle and new data in almost none.
+3. The count lanes' logic, 0.77 mW, the read-modify-write of every event.
+4. The hull, allocation and quota registers, 0.57 mW. The engine runs only
+   at the end of an epoch, yet its ungated registers take an edge in every
+   cycle, and New reads 0.003.
+5. The counter memories' port logic, 0.41 mW, the addresses and write data
+   of eight memories on every event.
+
+Leakage outside the memories is 0.09 mW, so threshold recovery has little
+to win here either. The estimate of the tree stage (``make
+tp_alloc-power-estimate``) read 21.71 mW, with the clock network at 4.22 mW.
 
 Clock Gating Trial
 ------------------
 
-Each of those groups got a clock gate with the enable that its loads
-already had (a reset, a loss, a count, an access, a point, or the engine's
-state out of idle), with ``scan_en`` on the gates' test input. The top-level
+A census of the flops on the ungated register tree shows most of them idle
+on the workload: the lanes' lost-event counts (256 flops), the status counts
+(64), the curve memory's address and data (72), the curve writer's point
+registers (140), and in the engine the hull, segment and grant registers
+(264), the winner (68) and the page products (52), which load only while the
+engine runs at the end of an epoch. Each of these groups got a clock gate
+with the enable that its loads already had (a reset, a loss, a count, an
+access, a point, or the engine's state out of idle), with ``scan_en`` on the
+gates' test input. The top-level
 bench passed, and so did the allocator's mutants and coverage. The tree stage
 then stopped on its skew limit:
 
@@ -242,5 +278,17 @@ register tree and not from the new gates. The estimate on that tree reads
 most of it in the clock network (3.36 against 4.22 mW) and the sequential
 group (2.49 against 3.59 mW).
 
-The gating is left out of ``main`` until the tree meets its limit with it.
-No setting of the tree builder for the thinned register tree was tried.
+The tree builder puts the clock gates' pins on a tree of their own, apart
+from the register tree, and balances the two coarsely, as its log shows:
+
+::
+
+   [INFO CTS-0011]  Clock net "clk" for macros has 40 sinks.
+   [INFO CTS-0011]  Clock net "clk_regs" for registers has 547 sinks.
+
+In 1.0 the same lines read 26 and 1,481 sinks. A second tree stage with
+``-balance_levels`` (``tp_alloc_gating_2``) wrote the same figures, because
+this OpenROAD ignores the option (``CTS-0132 -balance_levels is obsolete``).
+The gating is left out of ``main`` until the tree meets its limit with it,
+for example with the gates' clock pins hung on the register tree after it is
+built, as the memories' are.

@@ -147,3 +147,5 @@ tp_slice_power_2,tp_slice,final,6.9,0.0,3.4,,0,1733.5,10958
 tp_slice_power_3,tp_slice,grt,3.6,0.0,-2.7,0,,1733.5,10958
 tp_slice_power_3,tp_slice,final,8.7,0.0,10.0,,0,1738.3,11015
 tp_alloc_gating_1,tp_alloc,cts,,,,,,,
+tp_alloc_gating_2,tp_alloc,cts,,,,,,,
+tp_alloc_rebuild_1,tp_alloc,final,14.4,0.0,10.0,,0,4175.1,31667
