@@ -41,6 +41,20 @@ tp_slice ``tp_slice_slow.lib``                                   afb5bd11     af
 tp_slice ``tp_slice_typical.lib``                                41dc2c0d     41dc2c0d
 tp_slice ``tp_slice_fast.lib``                                   cf1bf654     cf1bf654
 tp_slice ``tp_slice_fast_early.lib``                             333fc303     333fc303
+tp_alloc ``1_synth.odb``               cb6334d0                  cb6334d0
+tp_alloc ``7_dpl.odb``                 64813410     64813410     64813410
+tp_alloc ``8_stitch.odb``              0cb3c398     0cb3c398     0cb3c398
+tp_alloc ``9_cts.odb``                 5ec06ae6     5ec06ae6     5ec06ae6
+tp_alloc ``10_grt.odb``                dafe0be1     dafe0be1     dafe0be1
+tp_alloc ``final.odb``                 af9182d3     af9182d3     af9182d3
+tp_alloc ``tp_alloc.lef``                                        dad3c2d7
+tp_alloc ``tp_alloc_slow.lib``                                   39ad2528
+tp_alloc ``tp_alloc_fast.lib``                                   8fe00147
+tp_top ``1_synth.odb``                 de061ddb     de061ddb     de061ddb
+tp_top ``7_dpl.odb``                   09228254     09228254     09228254
+tp_top ``8_stitch.odb``                61371b98     61371b98     61371b98
+tp_top ``9_cts.odb``                   fe72e0d0     e79f3db9     e79f3db9
+tp_top ``10_grt.odb``                  1e7ce66a     6e7b627d     6e7b627d
 ====================================== ============ ============ ============ ============
 
 Slice
@@ -62,3 +76,36 @@ tree database is equal, so its route took another path after the tree stage.
 Its figures were equal to the others' (+14.7 ps setup, +9.6 ps hold, 21.71 mW),
 its own global route and later files are not kept, and the cause was not
 found.
+
+Allocator
+=========
+
+The allocator repeats byte for byte in all three builds, its global route
+and final database included, as it did in the clean release run against the
+release run before it. Its detailed route started from 16,928 violations
+after its initial route and reached none in its 50th iteration, as in the
+rebuild elsewhere. It took 1 h 30 min here (18:17 to 19:47 UTC), in a second
+attempt: the first was stopped by the kernel's out-of-memory killer in its
+14th stubborn-tiles iteration, at 25 GB, while a trial route of the
+allocator ran beside it.
+
+Top
+===
+
+The top's synthesis, placement and stitched databases are equal in all three
+builds. Its tree and global route databases here equal those of the rebuild
+elsewhere and differ from the clean run's. The top's stages read the
+partitions' LEF and Liberty views as inputs, and the views here follow from
+the slice's final database, which equals the rebuild elsewhere's. So the
+top's tree differs from the clean run's because the clean run's slice views
+differed, and placement, which reads the views' geometry but not their
+timing, did not change. The tree stage is the first to repair timing on the
+views' arcs.
+
+Where the top depends on varying bytes, the cause lies one level down: the
+top repeats whenever the slice's route does. The slice's route repeated in
+every run but the clean one, so nothing in the top's inputs was changed. The
+SPEF's date line is the one byte difference that every rebuild brings, and
+no stage reads it: the views' stamps cover the SPEF, but a view rewritten
+with the same content leaves the top's stamps, which compare contents,
+unchanged.
