@@ -49,8 +49,11 @@ yet. The power record (run record Power Record) gives where the power of
 - Clock gating of the allocator's idle registers was tried and left out: its
   tree missed the skew limit (114.4 ps at SS against 70 ps), because the
   ungated register tree that is left came out 44 ps after the mean.
-- The allocator and the top of 1.0 were rebuilt for their power record, and
-  the release build of 1.1 from an empty `build/` has not been run.
+- The allocator and the top of 1.0 were rebuilt here for their power record.
+  The allocator signed off with the release figures (`tp_alloc_rebuild_1`,
+  21.90 mW, 9.53 mW outside its memories); the top's rebuild had not
+  reached its sign-off run at this commit.
+- The release build of 1.1 from an empty `build/` has not been run.
 
 **RTL freeze is declared** (Chaudiere-TP Specification, section RTL Freeze):
 later RTL changes need a reason from a report, a review finding or a failing
@@ -103,9 +106,9 @@ Closed:
   between partitions and the H-tree's routed wires.
 - The reset tree, the scripts merged for the top, and the constraints'
   exceptions with their reasons, as in the earlier passes.
-- Power record of release 1.0 by group and unit for the slice, with its
-  largest consumers and their causes, and an estimate for the allocator (run
-  record Power Record). `make LEVEL-power-estimate` gives a partition's
+- Power record of release 1.0 by group and unit for the slice and the
+  allocator, with their largest consumers and causes (run record Power
+  Record). `make LEVEL-power-estimate` gives a partition's
   workload power from a stage database; on the slice's final database it
   equals sign-off's figures to 0.01 mW, and at global route it reads 1.2%
   high.
@@ -121,8 +124,11 @@ Open:
   guides, and the two detailed routes from them wrote equal databases,
   netlists and views, the SPEF differing in its date line alone. The slice's
   final database here equals that of the rebuild elsewhere, and the clean
-  run's differs from both for a reason not found (run record Rebuild
-  Record). The allocator's and the top's rebuild is not yet compared.
+  run's differs from both for a reason not found. The allocator is equal
+  byte for byte in all three builds. The top's synthesis, placement and
+  stitched databases are equal in all three, and its tree and global route
+  here equal those of the rebuild elsewhere, so the clean run's top parted
+  with its slice views (run record Rebuild Record).
 - The H-tree's branches are not drawn by script, and the taps are not
   balanced again on extracted parasitics. The tap spread meets its limit
   without them (13.4 ps at SS, 9.6 ps at FF); holding pre-routed H-tree
