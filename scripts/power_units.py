@@ -123,6 +123,8 @@ def main():
     for name, (cell, pins) in instances.items():
         if PHYSICAL.match(cell):
             unit[name] = "physical cells"
+        elif name in clock_cells and args.level == "tp_top":
+            unit[name] = "H-tree" if name.startswith("clock_") else "region trees and gates"
         elif name in clock_cells:
             unit[name] = "clock tree and gates"
         elif re.match(r"^(DFF|SDF|DHL|DLL)", cell) or not re.match(r"^\w+_ASAP7", cell):
@@ -224,7 +226,9 @@ def main():
     if args.memory_mw is not None:
         memories = {unit[name] for name, (cell, _) in instances.items()
                     if not re.match(r"^\w+_ASAP7", cell)}
-        estimate = totals["memories, sign-off's estimate"]
+        label = ("partitions, their own runs' power" if args.level == "tp_top"
+                 else "memories, sign-off's estimate")
+        estimate = totals[label]
         for name in memories:
             estimate[0] += totals.pop(name)[0]
         estimate[2] = args.memory_mw / 1e3

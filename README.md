@@ -47,8 +47,9 @@ yet. The power record (run record Power Record) gives where the power of
   repairs its outputs' hold against sign-off's reference register, and the
   ECO stage repairs hold at FF below 5 ps.
 - Clock gating of the allocator's idle registers was tried and left out: its
-  tree missed the skew limit (114.4 ps at SS against 70 ps), because the
-  ungated register tree that is left came out 44 ps after the mean.
+  tree missed the skew limit (114.4 ps at SS against 70 ps). The tree
+  builder puts the gates on a tree of their own, and the thinned register
+  tree came out 44 ps after the mean.
 - The allocator and the top of 1.0 were rebuilt here for their power record.
   The allocator signed off with the release figures (`tp_alloc_rebuild_1`,
   21.90 mW, 9.53 mW outside its memories); the top's rebuild had not
@@ -57,9 +58,9 @@ yet. The power record (run record Power Record) gives where the power of
 
 **RTL freeze is declared** (Chaudiere-TP Specification, section RTL Freeze):
 later RTL changes need a reason from a report, a review finding or a failing
-test.
+test. The slice's changes for release 1.1 take theirs from the power record.
 
-Closed:
+Closed, for release 1.0 unless the 1.1 work is named:
 
 - Specification, interfaces, floorplan plan and review tables in `doc/`
   (findings R1 to R19, faults V1 and V2, P1 to P14).
