@@ -292,3 +292,49 @@ this OpenROAD ignores the option (``CTS-0132 -balance_levels is obsolete``).
 The gating is left out of ``main`` until the tree meets its limit with it,
 for example with the gates' clock pins hung on the register tree after it is
 built, as the memories' are.
+
+Top Level
+=========
+
+The top of ``tp_top_rebuild_1`` counts each partition with its own run's
+power (4 x 21.71 and 21.90 mW, 108.74 mW in all), and its own cells add
+13.89 mW, from the instance power of its sign-off run's power check, which
+passed; the whole run had not ended when this record was written. The block
+reads 122.63 mW, against 122.84 mW in the clean release run, whose top tree
+differs (run record Rebuild Record). The units of the top's own cells are
+given in the next table.
+
+=============================== ====== ====== ====== ====== ====== ==========
+Unit                            Cells  Flops  Gated  Edges  New    Power (mW)
+=============================== ====== ====== ====== ====== ====== ==========
+Record stations                 7442   1872   1840   1.000  0.463  8.264
+Region trees and gates          361                                3.134
+H-tree                          203                                0.883
+Output logic                    1439                               0.825
+Registers                       1821   351    0      1.000  0.000  0.449
+Quota station                   809    133    0      1.000  0.000  0.172
+APB bridge, clk side            1284   107    0      1.000  0.000  0.137
+APB bridge, pclk side           358    88     0      0.100  0.000  0.012
+=============================== ====== ====== ====== ====== ====== ==========
+
+The five largest are these.
+
+1. The record stations, 8.26 mW. Their data bits are gated by ``valid``,
+   which the workload holds high on every lane, so all 1,872 flops load in
+   every cycle, and their wires cross the die from the ports to the slices.
+2. The region trees and their gates, 3.13 mW, which clock the stations.
+3. The H-tree, 0.88 mW, from the clock pin to the nine taps.
+4. The output ports' buffers, 0.83 mW, which drive the records out.
+5. The configuration and status registers, 0.45 mW. Their 351 flops take an
+   edge in every cycle and never load new data in the workload's window.
+
+Block
+=====
+
+Outside the memories the block of release 1.0 draws 67.04 mW: 4 x 10.90 mW
+in the slices, 9.53 mW in the allocator and 13.89 mW in the top. The slice of
+1.1 takes 2.89 mW from each copy, 11.56 mW in all, so with the allocator and
+top unchanged the block would read 55.48 mW, 17.2% below 1.0. That is a
+projection; the block of 1.1 has not been built. The allocator's gating
+would add about 1.9 mW by its estimate, and the top's configuration registers
+and stations are the next candidates there.
