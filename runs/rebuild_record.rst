@@ -55,6 +55,7 @@ tp_top ``7_dpl.odb``                   09228254     09228254     09228254
 tp_top ``8_stitch.odb``                61371b98     61371b98     61371b98
 tp_top ``9_cts.odb``                   fe72e0d0     e79f3db9     e79f3db9
 tp_top ``10_grt.odb``                  1e7ce66a     6e7b627d     6e7b627d
+tp_top ``final.odb``                   06644c25                  b497019b
 ====================================== ============ ============ ============ ============
 
 Slice
@@ -100,7 +101,8 @@ the slice's final database, which equals the rebuild elsewhere's. So the
 top's tree differs from the clean run's because the clean run's slice views
 differed, and placement, which reads the views' geometry but not their
 timing, did not change. The tree stage is the first to repair timing on the
-views' arcs.
+views' arcs. The top's final stage here reads the clean run's figures all
+the same (+5.7 ps setup, +6.7 ps hold, 14,541 cells, 2,295.9 um2).
 
 Where the top depends on varying bytes, the cause lies one level down: the
 top repeats whenever the slice's route does. The slice's route repeated in

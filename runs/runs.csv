@@ -149,3 +149,4 @@ tp_slice_power_3,tp_slice,final,8.7,0.0,10.0,,0,1738.3,11015
 tp_alloc_gating_1,tp_alloc,cts,,,,,,,
 tp_alloc_gating_2,tp_alloc,cts,,,,,,,
 tp_alloc_rebuild_1,tp_alloc,final,14.4,0.0,10.0,,0,4175.1,31667
+tp_top_rebuild_1,tp_top,final,5.7,0.0,6.7,,0,2295.9,14541
