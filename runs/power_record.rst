@@ -296,13 +296,13 @@ built, as the memories' are.
 Top Level
 =========
 
-The top of ``tp_top_rebuild_1`` counts each partition with its own run's
-power (4 x 21.71 and 21.90 mW, 108.74 mW in all), and its own cells add
-13.89 mW, from the instance power of its sign-off run's power check, which
-passed; the whole run had not ended when this record was written. The block
-reads 122.63 mW, against 122.84 mW in the clean release run, whose top tree
-differs (run record Rebuild Record). The units of the top's own cells are
-given in the next table.
+The top of ``tp_top_rebuild_1`` signed off with SIGNOFF PASS and 122.88 mW
+for the block, against 122.84 mW in the clean release run, whose top tree
+differs (run record Rebuild Record). Sign-off counts each partition with its
+own run's power (4 x 21.71 and 21.90 mW, 108.74 mW in all), and the top's own
+cells add 14.14 mW: clock tree 4.32, sequential 4.75 and combinational
+5.08 mW. Their units are given in the next table, from the run's instance
+power, which leaves out 0.25 mW that sign-off counts on the partitions' pins.
 
 =============================== ====== ====== ====== ====== ====== ==========
 Unit                            Cells  Flops  Gated  Edges  New    Power (mW)
@@ -331,10 +331,10 @@ The five largest are these.
 Block
 =====
 
-Outside the memories the block of release 1.0 draws 67.04 mW: 4 x 10.90 mW
-in the slices, 9.53 mW in the allocator and 13.89 mW in the top. The slice of
+Outside the memories the block of release 1.0 draws 67.29 mW: 4 x 10.90 mW
+in the slices, 9.53 mW in the allocator and 14.14 mW in the top. The slice of
 1.1 takes 2.89 mW from each copy, 11.56 mW in all, so with the allocator and
-top unchanged the block would read 55.48 mW, 17.2% below 1.0. That is a
+top unchanged the block would read 55.73 mW, 17.2% below 1.0. That is a
 projection; the block of 1.1 has not been built. The allocator's gating
 would add about 1.9 mW by its estimate, and the top's configuration registers
 and stations are the next candidates there.

@@ -52,12 +52,11 @@ yet. The power record (run record Power Record) gives where the power of
   tree came out 44 ps after the mean.
 - The allocator and the top of 1.0 were rebuilt here for their power record.
   The allocator signed off with the release figures (`tp_alloc_rebuild_1`,
-  21.90 mW, 9.53 mW outside its memories). The top's sign-off run had not
-  ended at this commit; its power check passed with 122.63 mW for the
-  block, 13.89 mW in the top's own cells (`tp_top_rebuild_1`). Outside the
-  memories the block of 1.0 draws 67.04 mW, and the slice of 1.1 alone
-  would take it to 55.48 mW, 17.2% less, a projection until the block of
-  1.1 is built.
+  21.90 mW, 9.53 mW outside its memories), and so did the top
+  (`tp_top_rebuild_1`, 122.88 mW for the block, 14.14 mW in the top's own
+  cells). Outside the memories the block of 1.0 draws 67.29 mW, and the
+  slice of 1.1 alone would take it to 55.73 mW, 17.2% less, a projection
+  until the block of 1.1 is built.
 - The release build of 1.1 from an empty `build/` has not been run.
 
 **RTL freeze is declared** (Chaudiere-TP Specification, section RTL Freeze):
