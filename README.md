@@ -178,8 +178,8 @@ the reset simulation, sign-off's design, bench, mutant and coverage checks at
 every level, the slice from RTL through global placement with the floorplan
 and flow checks, and sign-off's early checks on every level. It passed its 7
 targets in 18 minutes on 15 cores from a clean clone of `51482e8` with an
-empty home, with builds running beside it (later commits: documents and the
-run table only).
+empty home, with builds running beside it (later commits: documents, the
+run table and `scripts/power_units.py`, which `make ci` does not run).
 
 Other targets:
 
