@@ -218,6 +218,17 @@ The allocator's global route therefore holds back only 15% of M2 and M3 and
 nets more than 10 um out of their way, some of them from the south strip over
 the north strip and back.
 
+No signal runs on M5 over a memory. The memories close M2 to M4, and the
+global router, with M5 as the top layer, counts M5 above them as closed too,
+so after the global route the allocator's stage puts a signal blockage on
+M5 over each memory, for the detailed route. It ends 0.1 um inside the pin
+edge, where the memory's M4 keep-out begins.
+Without it the detailed router used those tracks where a gcell straddles a
+pin edge and reached them through the memory's M4 obstruction (run record
+Allocator Detailed Route Convergence). The partitions' signal pins on M5
+keep 72 nm from the M5 straps, the spacing that the layer asks beside a
+0.12 um strap.
+
 Clock Tree
 ==========
 

@@ -150,3 +150,10 @@ tp_alloc_gating_1,tp_alloc,cts,,,,,,,
 tp_alloc_gating_2,tp_alloc,cts,,,,,,,
 tp_alloc_rebuild_1,tp_alloc,final,14.4,0.0,10.0,,0,4175.1,31667
 tp_top_rebuild_1,tp_top,final,5.7,0.0,6.7,,0,2295.9,14541
+tp_alloc_drt_ref_1,tp_alloc,drt,-47.0,,,0,0,4164.4,31550
+tp_alloc_drt_base_1,tp_alloc,drt,,,,0,44,4164.4,31550
+tp_alloc_drt_probe_1,tp_alloc,drt,,,,0,16928,4164.4,31550
+tp_alloc_drt_fix_1,tp_alloc,drt,,,,0,93,4164.2,31549
+tp_alloc_grt_noblock_1,tp_alloc,grt,-44.9,-507.6,9.3,0,,4171.5,31645
+tp_alloc_drt_fix_2,tp_alloc,drt,-51.6,-1647.2,3.4,0,3,4161.6,31511
+tp_alloc_drt_fix_3,tp_alloc,drt,-86.8,-3726.2,6.2,0,0,4171.5,31645

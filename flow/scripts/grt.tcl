@@ -80,4 +80,9 @@ if {$overflow > 0} {
   utl::error FLW 201 "global route overflow $overflow after repair"
 }
 
+# Level steps for the detailed route
+if {[info commands grt_route_edits] ne ""} {
+  grt_route_edits
+}
+
 save_stage 10_grt

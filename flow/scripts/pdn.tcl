@@ -110,10 +110,18 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-proc clear {layer x0 y0 x1 y1 gap others} {
+# The spacing is the layer's table entry for the wider of the two shapes. A
+# strap is 0.12 um wide and M5 asks 72 nm beside it. The layer's own 24 nm
+# left 17 allocator pins inside the rule, and the detailed router carried
+# their markers through 28 passes.
+proc clear {layer x0 y0 x1 y1 others} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set width [expr {min($x1 - $x0, $y1 - $y0)}]
   foreach other $others {
     lassign $other other_layer ox0 oy0 ox1 oy1
-    if {$other_layer eq $layer && $x1 + $gap > $ox0 && $x0 - $gap < $ox1 && $y1 + $gap > $oy0 && $y0 - $gap < $oy1} {
+    if {$other_layer ne $layer} continue
+    set gap [$tech_layer getSpacing [expr {max($width, min($ox1 - $ox0, $oy1 - $oy0))}] 0]
+    if {$x1 + $gap > $ox0 && $x0 - $gap < $ox1 && $y1 + $gap > $oy0 && $y0 - $gap < $oy1} {
       return 0
     }
   }
@@ -124,8 +132,7 @@ set moved_pins 0
 for {set index 0} {$index < [llength $pin_boxes]} {incr index} {
   lassign [lindex $pin_boxes $index] bterm layer_name x0 y0 x1 y1
   set layer [[ord::get_db_tech] findLayer $layer_name]
-  set gap [$layer getSpacing]
-  if {[clear $layer_name $x0 $y0 $x1 $y1 $gap $supply_boxes]} continue
+  if {[clear $layer_name $x0 $y0 $x1 $y1 $supply_boxes]} continue
 
   set others $supply_boxes
   foreach other $pin_boxes {
@@ -146,7 +153,7 @@ for {set index 0} {$index < [llength $pin_boxes]} {incr index} {
     } else {
       set box [list $layer_name $x0 [expr {$track - $half}] $x1 [expr {$track + $half}]]
     }
-    if {[clear {*}$box $gap $others]} {
+    if {[clear {*}$box $others]} {
       set best $track
       set best_box $box
     }

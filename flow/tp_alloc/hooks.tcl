@@ -12,6 +12,11 @@
 # The pairs come after placement, so that the placement and tree of the
 # main grid stand (the whole grid at a finer pitch moved the placement and
 # cost 60 ps of setup at global route).
+#
+# A copy covers only the rows that the memories and their halos cut. Over
+# the die's height its via stacks in the strips stood beside the main grid's
+# own, where the detailed router's last strip markers were, and its ends came
+# within the 72 nm that a strap needs from the signal pins on M5.
 set channel_strap_reach 1.5
 
 proc channel_spans {} {
@@ -23,16 +28,18 @@ proc channel_spans {} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      lappend boxes [list [$box xMin] [$box xMax]]
+      lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
     }
   }
   set boxes [lsort -integer -index 0 $boxes]
   set spans {}
   foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
-    set start [expr {[lindex $left 1] + $halo}]
-    set end   [expr {[lindex $right 0] - $halo}]
+    set start  [expr {[lindex $left 1] + $halo}]
+    set end    [expr {[lindex $right 0] - $halo}]
+    set bottom [expr {min([lindex $left 2], [lindex $right 2]) - $halo}]
+    set top    [expr {max([lindex $left 3], [lindex $right 3]) + $halo}]
     if {$end - $start >= $dbu} {
-      lappend spans [list $start $end]
+      lappend spans [list $start $end $bottom $top]
     }
   }
   return $spans
@@ -51,25 +58,9 @@ proc supply_straps {net} {
   return [lsort -integer -index 0 $straps]
 }
 
-# Whether an M5 box from x0 to x1, the die's height, keeps its spacing to
-# every signal pin on M5
-proc clear_of_pins {x0 x1 gap} {
-  set block [ord::get_db_block]
-  foreach bterm [$block getBTerms] {
-    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getName] eq "M5" && $x1 + $gap > [$box xMin] && $x0 - $gap < [$box xMax]} {
-          return 0
-        }
-      }
-    }
-  }
-  return 1
-}
-
-# A copy of a strap, with its vias and pin, moved by dx
-proc copy_strap {net strap dx} {
+# A copy of a strap, with its vias and pin, moved by dx and cut to the rows
+# from bottom to top
+proc copy_strap {net strap dx bottom top} {
   set block [ord::get_db_block]
   set tech  [ord::get_db_tech]
   lassign $strap x0 x1
@@ -82,10 +73,11 @@ proc copy_strap {net strap dx} {
       set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
       if {[string match VIA12* [$via getName]]} continue
       lassign [$box getViaXY] x y
+      if {$y < $bottom || $y > $top} continue
       lappend copies [list via $via [expr {$x + $dx}] $y]
     } elseif {[[$box getTechLayer] getName] eq "M5"} {
-      lappend copies [list wire [$box getTechLayer] [expr {[$box xMin] + $dx}] [$box yMin] \
-                        [expr {[$box xMax] + $dx}] [$box yMax]]
+      lappend copies [list wire [$box getTechLayer] [expr {[$box xMin] + $dx}] $bottom \
+                        [expr {[$box xMax] + $dx}] $top]
     }
   }
   foreach copy $copies {
@@ -103,11 +95,61 @@ proc copy_strap {net strap dx} {
   set bpin  [lindex [$bterm getBPins] 0]
   foreach box [$bpin getBoxes] {
     if {[$box xMin] == $x0 && [$box xMax] == $x1} {
-      odb::dbBox_create $bpin [$box getTechLayer] [expr {[$box xMin] + $dx}] [$box yMin] \
-        [expr {[$box xMax] + $dx}] [$box yMax]
+      odb::dbBox_create $bpin [$box getTechLayer] [expr {[$box xMin] + $dx}] $bottom \
+        [expr {[$box xMax] + $dx}] $top
     }
   }
   return [expr {[llength $copies] - 1}]
+}
+
+# ----------------------------------------------------------------------------
+# M5 over the memories
+# ----------------------------------------------------------------------------
+# The memories close M2 to M4, and with M5 the top routing layer the global
+# router takes M5 over them as closed as well, while the detailed router
+# finds it open. Where a gcell straddles a pin edge, the detailed router ran
+# signals up the M5 tracks over the memory and reached them on M4 through
+# its obstruction, shorts that were its last markers to go. A blockage
+# for signals on M5 over each memory makes the two routers agree. It stops
+# at the memory's own M4 keep-out, 0.1 um inside the pin edge, so that the
+# first M5 tracks outside the pins keep their spacing to it.
+#
+# The blockage goes in after the global route, which closes M5 there by
+# itself. Put in ahead of it, it moved one clock net's guide into the gcell
+# row over a memory's top edge, where the detailed route took M4 inside the
+# memory and neither it nor the ECO stage cleared the short.
+set memory_blockage_inset 0.1
+
+proc memory_blockages {} {
+  global memory_blockage_inset
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer M5]
+  set inset [expr {round($memory_blockage_inset * $dbu)}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      if {[[$iterm getBBox] xMin] == $x0} {
+        incr x0 $inset
+      } else {
+        incr x1 -$inset
+      }
+      break
+    }
+    set blockage [odb::dbObstruction_create $block $layer $x0 [$box yMin] $x1 [$box yMax]]
+    $blockage setExceptPGNetsObstruction
+    incr count
+  }
+  utl::info FLW 344 "$count signal blockages on M5 over the memories"
+}
+
+proc grt_route_edits {} {
+  memory_blockages
 }
 
 proc grt_edits {} {
@@ -117,12 +159,11 @@ proc grt_edits {} {
   set reach [expr {round($channel_strap_reach * $dbu)}]
   set vss   [$block findNet VSS]
   set vdd   [$block findNet VDD]
-  set gap   [[[ord::get_db_tech] findLayer M5] getSpacing]
   set added 0
 
   # A pair is VSS then VDD, 192 nm apart, on the grid's 48 nm steps
   foreach span [channel_spans] {
-    lassign $span start end
+    lassign $span start end bottom top
     set pairs {}
     foreach strap [supply_straps $vss] {
       if {[lindex $strap 0] >= $start && [lindex $strap 0] + 312 <= $end} {
@@ -144,16 +185,9 @@ proc grt_edits {} {
       lassign $entry source aim step
       set steps [expr {($aim - $source) / 48.0}]
       set place [expr {$source + 48 * int($step > 0 ? ceil($steps) : floor($steps))}]
-      while {![clear_of_pins $place [expr {$place + 312}] $gap] && abs($place - $aim) < $reach} {
-        incr place $step
-      }
-      if {![clear_of_pins $place [expr {$place + 312}] $gap]} {
-        utl::warn FLW 341 "no place clear of the pins for a strap pair near [expr {$aim / double($dbu)}] um"
-        continue
-      }
       set dx [expr {$place - $source}]
-      set vias [copy_strap $vss [list $source [expr {$source + 120}]] $dx]
-      incr vias [copy_strap $vdd [list [expr {$source + 192}] [expr {$source + 312}]] $dx]
+      set vias [copy_strap $vss [list $source [expr {$source + 120}]] $dx $bottom $top]
+      incr vias [copy_strap $vdd [list [expr {$source + 192}] [expr {$source + 312}]] $dx $bottom $top]
       utl::info FLW 342 [format "strap pair at %.3f um in the channel %.3f to %.3f um, %d vias" \
         [expr {$place / double($dbu)}] [expr {$start / double($dbu)}] [expr {$end / double($dbu)}] $vias]
       incr added

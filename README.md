@@ -119,6 +119,15 @@ Closed, for release 1.0 unless the 1.1 work is named:
 
 Open:
 
+- The flow now moves partition pins 72 nm clear of the M5 straps, closes M5
+  over the allocator's memories to signals after its global route and cuts
+  its channel strap pairs to the memory row (run record Allocator Detailed
+  Route Convergence). These change the power grid stage of both partitions
+  and the allocator's global route stage. On the allocator's tree database
+  of 1.0 the detailed route then reached no marker in 12 passes in place of
+  51, with a 12 GB peak in place of 25 GB, though not in less time, and the
+  gap of about 40 ps between the global route's setup estimate and
+  extraction stayed as it was. No level has yet been signed off with them.
 - Repeatability. Release 1.0 was built three times from the same flow
   inputs: the clean release run on an earlier machine, a rebuild on another
   machine of the same kind, and a rebuild on this one, whose slice was
