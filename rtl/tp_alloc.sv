@@ -175,7 +175,16 @@ module tp_alloc #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic count_clock;
+
+  tp_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (!rst_n_q || overrun || scan_opening),
+    .scan_en   (scan_en),
+    .gated_clk (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
     if (!rst_n_q) begin
       overrun_count <= '0;
       epoch_count   <= '0;
@@ -492,18 +501,31 @@ module tp_alloc #(
   logic [7:0]  curve_address;
   logic [63:0] curve_write_data;
   logic [63:0] curve_read_data;
+  logic        curve_access;
+  logic        curve_port_clock;
+
+  assign curve_access = curve_clear || store_valid || engine_read || engine_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       curve_enable <= 1'b0;
       curve_write  <= 1'b0;
     end else begin
-      curve_enable <= curve_clear || store_valid || engine_read || engine_write;
+      curve_enable <= curve_access;
       curve_write  <= curve_clear || store_valid || engine_write;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Address and data load only for an access at the next edge, as the
+  // macro's enable does
+  tp_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (curve_access),
+    .scan_en   (scan_en),
+    .gated_clk (curve_port_clock)
+  );
+
+  always_ff @(posedge curve_port_clock) begin
     if (curve_clear) begin
       curve_address    <= wake_count[7:0];
       curve_write_data <= '0;

@@ -227,7 +227,17 @@ module tp_alloc_curve #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Every load below that a later write uses comes with a point
+  logic point_clock;
+
+  tp_clock_gate u_point_gate (
+    .clk       (clk),
+    .enable    (point_valid),
+    .scan_en   (scan_en),
+    .gated_clk (point_clock)
+  );
+
+  always_ff @(posedge point_clock) begin
     if (point_valid && point_position[0]) begin
       odd_point <= point;
     end

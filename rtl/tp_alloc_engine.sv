@@ -238,8 +238,18 @@ module tp_alloc_engine #(
   assign loaded_open   = loaded_word[41:37] < WAYS_LIMIT;
   assign better        = comparing && loaded_open && (!best_valid || first_greater);
 
-  // A plain enable here, because the comparison is too late for a gate
-  always_ff @(posedge clk) begin
+  // The gate opens for every comparison, and a plain enable takes the
+  // winner, because the comparison itself is too late for a gate
+  logic best_clock;
+
+  tp_clock_gate u_best_gate (
+    .clk       (clk),
+    .enable    (comparing),
+    .scan_en   (scan_en),
+    .gated_clk (best_clock)
+  );
+
+  always_ff @(posedge best_clock) begin
     if (better) begin
       best_word  <= loaded_word;
       best_index <= loaded_index;
@@ -292,11 +302,18 @@ module tp_alloc_engine #(
 
   assign pages = {1'b0, pages_low} + {pages_high, 3'd0};
 
-  always_ff @(posedge clk) begin
-    if (state == STATE_QUOTA_MULTIPLY) begin
-      pages_low  <= pages_per_way * quota_ways[2:0];
-      pages_high <= 25'(pages_per_way * quota_ways[4:3]);
-    end
+  logic pages_clock;
+
+  tp_clock_gate u_pages_gate (
+    .clk       (clk),
+    .enable    (state == STATE_QUOTA_MULTIPLY),
+    .scan_en   (scan_en),
+    .gated_clk (pages_clock)
+  );
+
+  always_ff @(posedge pages_clock) begin
+    pages_low  <= pages_per_way * quota_ways[2:0];
+    pages_high <= 25'(pages_per_way * quota_ways[4:3]);
   end
 
   assign send   = state == STATE_QUOTA_SEND && credits != 3'd0;
@@ -536,7 +553,18 @@ module tp_alloc_engine #(
   // Hull, segment and grant registers
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  // Between epochs these registers hold. The gate opens at the start, so
+  // that the idle state's values are loaded at that edge.
+  logic hull_clock;
+
+  tp_clock_gate u_hull_gate (
+    .clk       (clk),
+    .enable    (state != STATE_IDLE || start),
+    .scan_en   (scan_en),
+    .gated_clk (hull_clock)
+  );
+
+  always_ff @(posedge hull_clock) begin
     case (state)
       STATE_IDLE: begin
         device         <= 4'd0;

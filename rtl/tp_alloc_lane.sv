@@ -186,7 +186,18 @@ module tp_alloc_lane (
   // Lost events
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  // The gate opens only for a counted loss or a reset. The condition stays
+  // in the count's logic too, where synthesis maps it as before.
+  logic lost_clock;
+
+  tp_clock_gate u_lost_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (event_lost && lost_count != '1)),
+    .scan_en   (scan_en),
+    .gated_clk (lost_clock)
+  );
+
+  always_ff @(posedge lost_clock) begin
     if (!rst_n) begin
       lost_count <= '0;
     end else if (event_lost && lost_count != '1) begin

@@ -639,11 +639,62 @@ if {[info exists clock_insertion_target]} {
   foreach buffer [lreverse [lrange $chain $best end]] {
     remove_root_delay $buffer
   }
+
+  # Where the level lists clock_delay_sizes, the chain's last buffer, or a
+  # buffer added after it, takes the size that brings the mean nearest the
+  # target, since one buffer's step can exceed the tolerance
+  if {[info exists clock_delay_sizes]} {
+    set errors [list [list $best_error {}]]
+    set last [add_root_delay $best]
+    set added 1
+    if {$best > 0} {
+      remove_root_delay $last
+      set last [lindex $chain [expr {$best - 1}]]
+      set added 0
+    }
+    set original [[$last getMaster] getName]
+    foreach size $clock_delay_sizes {
+      $last swapMaster [$db findMaster $size]
+      estimate_parasitics -placement
+      lappend errors [list [insertion_error] $size]
+    }
+    lassign [lindex [lsort -real -index 0 $errors] 0] error size
+    if {$size eq {}} {
+      if {$added} {
+        remove_root_delay $last
+      } else {
+        $last swapMaster [$db findMaster $original]
+        estimate_parasitics -placement
+      }
+    } else {
+      $last swapMaster [$db findMaster $size]
+      estimate_parasitics -placement
+      incr best $added
+    }
+    utl::info FLW 350 [format "last delay buffer %s; largest miss of the mean arrival %.1f ps" \
+      [expr {$size eq {} ? "as it was" : $size}] [insertion_error]]
+  }
   set_placement_padding -global -left 1 -right 1
   detailed_placement
   estimate_parasitics -placement
   utl::info FLW 195 [format "%d delay buffers ahead of the tree; mean arrival %.1f and %.1f ps at SS and FF, now %.1f and %.1f ps" \
     $best {*}$means_before [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
+}
+
+# ----------------------------------------------------------------------------
+# Branch balancing
+# ----------------------------------------------------------------------------
+# Where a level sets clock_balance_tolerance, branches of the tree far from
+# the flops' mean arrival move to a tree net that suits them, or wait behind
+# a delay buffer (clock_balance.tcl). It comes last, since the macro clock
+# buffers and the delay ahead of the tree load the tree's nets too.
+if {[info exists clock_balance_tolerance]} {
+  source flow/scripts/clock_balance.tcl
+  balance_clock_branches $clock_balance_tolerance $clock_balance_reach $clock_balance_tries \
+    $clock_balance_delays $clock_skew_limit
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 # ----------------------------------------------------------------------------

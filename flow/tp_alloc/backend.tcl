@@ -30,7 +30,22 @@ set macro_clock_pins          {fakeregfile_128x64 {rclk wclk} fakeram_256x64 {cl
 set clock_insertion_target    {slow 275.2 fast 160.4}
 set clock_insertion_tolerance {slow 15.0  fast 15.0}
 set clock_skew_limit          {slow 70.0  fast 70.0}
+
+# Branches of the tree (leaf buffers, clock gates and flops on trunk nets)
+# whose flops' mean arrival lies further than the tolerance (ps, SS) from the
+# mean of all flops try tree nets with a load within the reach (um), and
+# the early ones a delay buffer of these sizes, up to the number of tries
+# (clock_balance.tcl)
+set clock_balance_tolerance   10.0
+set clock_balance_reach       30.0
+set clock_balance_tries       40
+set clock_balance_delays      {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_delay_buffer        BUFx4_ASAP7_75t_L
+# Sizes that the chain's last buffer may take, so that the mean lands within
+# the tolerance where one BUFx4 step is larger (cts.tcl)
+set clock_delay_sizes         {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+                               BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+                               BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 
 # Flops across a macro from their leaf buffer, which the tree stage refuses
 # (three in the first tree with these limits), move to a leaf on their own

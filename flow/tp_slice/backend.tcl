@@ -42,7 +42,22 @@ set clock_cluster_diameter    20.0
 set clock_insertion_target    {slow 275.2 fast 160.4}
 set clock_insertion_tolerance {slow 15.0  fast 15.0}
 set clock_skew_limit          {slow 50.0  fast 50.0}
+
+# Branches of the tree (leaf buffers, clock gates and flops on trunk nets)
+# whose flops' mean arrival lies further than the tolerance (ps, SS) from the
+# mean of all flops try tree nets with a load within the reach (um), and
+# the early ones a delay buffer of these sizes, up to the number of tries
+# (clock_balance.tcl)
+set clock_balance_tolerance   8.0
+set clock_balance_reach       20.0
+set clock_balance_tries       20
+set clock_balance_delays      {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_delay_buffer        BUFx4_ASAP7_75t_L
+# Sizes that the chain's last buffer may take, so that the mean lands within
+# the tolerance where one BUFx4 step is larger (cts.tcl)
+set clock_delay_sizes         {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+                               BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+                               BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 
 # Flops farther than clock_sink_reach from their leaf buffer move to the
 # nearest leaf of their branch, and then a leaf buffer farther than
