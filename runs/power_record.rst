@@ -289,9 +289,56 @@ from the register tree, and balances the two coarsely, as its log shows:
 In 1.0 the same lines read 26 and 1,481 sinks. A second tree stage with
 ``-balance_levels`` (``tp_alloc_gating_2``) wrote the same figures, because
 this OpenROAD ignores the option (``CTS-0132 -balance_levels is obsolete``).
-The gating is left out of ``main`` until the tree meets its limit with it,
-for example with the gates' clock pins hung on the register tree after it is
-built, as the memories' are.
+The gating was left out of ``main`` until the tree met its limit with it.
+
+Branch Balancing
+----------------
+
+A closer look at the tree of the trial, grouped by leaf buffer, showed three
+causes. The tree builder had put seven delay buffers ahead of the thinned
+register tree to match its estimate of the gated subtrees. Two flops hung
+alone on trunk nets, 30 ps ahead of every leaf. And the branch below
+``clkbuf_3_2__f_clk_regs`` served flops both north and south of the
+counter memories at the west edge, 25 ps behind the other leaves:
+
+::
+
+   clknet_3_4__leaf_clk_regs   1 flop  287.3 ps at SS
+   clknet_leaf_15_clk_regs     7 flops 317.7 ps
+   clknet_leaf_3_clk_regs      7 flops 356.9 ps   (below clkbuf_3_2__f)
+
+The same holds without the new gates: the allocator with only the routing
+changes of this release (``tp_alloc_route_1``) stopped at 70.8 ps against
+70, and the slice with its pins moved off the straps
+(``tp_slice_power_4``) at 53.5 ps against 50.
+
+The tree stage therefore balances the branches of every clock root after
+the macro clocks and the delay ahead of the tree are in place
+(``flow/scripts/clock_balance.tcl``). A branch is a leaf buffer with its
+flops, a clock gate on a trunk net with the flops below it, or a flop on a
+trunk net. The branch with the flop furthest from the mean goes first, and
+it tries the two nets of its own root, within reach of its input, that
+promise to bring it nearest the mean, and an early branch also a delay
+buffer. Each try is timed at both corners, and it is kept where the flops'
+span, as a share of the skew limit, does not widen and either narrows or
+brings the branch nearer the mean. Three earlier forms of the balancing,
+which moved many branches in one pass judged by the branches' mean alone,
+widened the span or stopped early, and were dropped. The results are given
+in the next table (SS, placement parasitics).
+
+============================== ============== ============== ==============
+Run                            Span before    Span after     Moved, delayed
+============================== ============== ============== ==============
+``tp_slice_tree_balance_1``    53.5 ps        42.6 ps        7, 9
+``tp_alloc_gating_3``          114.1 ps       52.6 ps        20, 1
+============================== ============== ============== ==============
+
+The skew limits are 50 ps for the slice and 70 ps for the allocator, and
+the tree stage's own figures after repair equal the spans above. The
+allocator's balancing took 15 minutes for its 40 tries. Its estimate at the
+tree stage reads 19.78 mW, with 7.45 mW outside the memories (clock network
+3.36, sequential 2.49 and combinational 1.61 mW), so the delay buffers cost
+nothing visible. The gating then went into ``main`` with the balancing.
 
 Top Level
 =========

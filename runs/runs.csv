@@ -157,3 +157,7 @@ tp_alloc_drt_fix_1,tp_alloc,drt,,,,0,93,4164.2,31549
 tp_alloc_grt_noblock_1,tp_alloc,grt,-44.9,-507.6,9.3,0,,4171.5,31645
 tp_alloc_drt_fix_2,tp_alloc,drt,-51.6,-1647.2,3.4,0,3,4161.6,31511
 tp_alloc_drt_fix_3,tp_alloc,drt,-86.8,-3726.2,6.2,0,0,4171.5,31645
+tp_alloc_route_1,tp_alloc,cts,,,,,,,
+tp_slice_power_4,tp_slice,cts,,,,,,,
+tp_slice_tree_balance_1,tp_slice,cts,0.0,0.0,9.6,,,1704.2,10580
+tp_alloc_gating_3,tp_alloc,cts,-3.2,-9.4,9.4,,,4148.0,31128
