@@ -311,19 +311,27 @@ M3  tp_alloc 7, ``tp_alloc_engine.sv:578`` and equivalent Vertex 16 is set only 
                                                           that edge the bit is already zero.
 M4  tp_alloc 16, ``tp_alloc_lane.sv:189``. Bit survives   The count must pass 2^19. Each scan loses  none
     19 of lane 0's lost-event count stuck at              68 events a lane, so even with an event at
-    0.                                                    every edge this takes 7,711 epochs of
-                                                          about 1,300 cycles, 10^7 cycles in all. A
-                                                          trial bench at the allocator's ports that
-                                                          did so took 14 s on the RTL and 20 to 39 s
+    0. After the allocator's clock gates it               every edge this takes 7,711 epochs of
+    is mutant 31, ``tp_alloc_lane.sv:203``:               about 1,300 cycles, 10^7 cycles in all. A
+    bit 17 of the saturation constant                     trial bench at the allocator's ports that
+    inverted in lane 5's count.                           did so took 14 s on the RTL and 20 to 39 s
                                                           on the mutated netlist, against 40 s for
-                                                          all runs of a bench together.
+                                                          all runs of a bench together. Mutant 31
+                                                          stops the count at 2^32 - 2^17 - 1 in
+                                                          place of 2^32 - 1, which takes 6.3 x 10^7
+                                                          such epochs, 8 x 10^10 cycles or more
+                                                          than nine days of the bench at 10^5
+                                                          cycles a second.
 M5  tp_alloc 29, ``tp_alloc.sv:391``. Bit 31   survives   A read count reaches 2^31 only after 2^31  none
     of a read count stuck at 0 in the register            events on one counter word, more than two
-    read data.                                            seconds of traffic at 1 GHz.
+    read data. After the allocator's clock                seconds of traffic at 1 GHz.
+    gates it is still mutant 29, at
+    ``tp_alloc.sv:400``.
 M6  tp_alloc 93, ``tp_alloc.sv:415``. Bit 5 of equivalent The wait then counts 0, 33, 2, 35 and so   none, no output changes
     the register read's wait increment                    on, reaches 32 first after 32 increments
-    inverted.                                             as the correct count does, and stops
-                                                          there.
+    inverted. After the allocator's clock                 as the correct count does, and stops
+    gates it is mutant 94, at                             there.
+    ``tp_alloc.sv:424``.
 M7  tp_top 28, ``tp_alloc_engine.sv:303``. Bit equivalent The allocator holds at most four credits,  none, no output changes
     0 of the credit count stuck at 0 in the               one for each word of the quota station,
     end-of-epoch compare, so a count of 5                 and a credit returns only for a word that
@@ -339,11 +347,37 @@ M9  tp_slice 9 of the draw after the slice's   equivalent A lookup takes a forwa
     ``forward_loop``, so the loop copy loads              the selected set reaches no register that
     and is selected without a lookup.                     an output reads: the write-back gate stays
                                                           closed and no lane is served.
+M10 tp_alloc 109 of the draw after the         equivalent Every word that the engine reads in an     none, no output changes
+    allocator's clock gates,                              epoch is written earlier in that epoch,
+    ``tp_alloc.sv:507``. ``curve_clear``                  points 0 to 16 (words 16g to 16g+8) by
+    inverted in ``curve_access``, so the                  the scan and the state word 16g+9 by the
+    curve memory is not enabled and not                   segment store, and words 16g+10 to
+    cleared during the wake sweep, and is                 16g+15 are never read. Stale words left
+    read in every cycle after it.                         by a reset therefore reach no output. The
+                                                          added reads fall in cycles whose output
+                                                          data the engine does not load, except the
+                                                          value that the hull loads past point 16,
+                                                          which is never used. A
+                                                          trial build of the top-level testbench
+                                                          with arbitrary curve words at time zero
+                                                          and at every fall of ``rst_n`` passed all
+                                                          twelve runs with the mutant. It failed
+                                                          the quotas of workload, decay and
+                                                          epoch_config when the scan's write of
+                                                          word 16g+8 was left out.
 === ========================================== ========== ========================================== ==============================
 
 Mutant M9 belongs to the RTL after the slice's power changes, whose draw was
 run on that RTL with the same benches. The other mutants of that draw were
 caught or proved, so the slice reads 29 of 30 and 20 of 20 there.
+
+Mutant M10 belongs to the RTL after the allocator's clock gates, whose draw
+was run on that RTL with the same benches. Its other survivors are mutants 31,
+29 and 94, the forms of M4, M5 and M6 in that draw. Mutant 12 was proved
+equivalent, and mutant 7, the form of M3, was set aside by sign-off's rule
+without proof, so the allocator reads 28 of 30 and 18 of 20 there. The
+specification's reset clears the curve memory, so the wake sweep stays,
+though no output depends on it.
 
 No short run can catch mutants M4 and M5. Long counters leave survivors of
 this kind, and the bars allow for them.
