@@ -161,3 +161,5 @@ tp_alloc_route_1,tp_alloc,cts,,,,,,,
 tp_slice_power_4,tp_slice,cts,,,,,,,
 tp_slice_tree_balance_1,tp_slice,cts,0.0,0.0,9.6,,,1704.2,10580
 tp_alloc_gating_3,tp_alloc,cts,-3.2,-9.4,9.4,,,4148.0,31128
+tp_slice_power_5,tp_slice,grt,8.6,0.0,4.2,0,,1737.5,11033
+tp_slice_power_5,tp_slice,final,27.8,0.0,6.5,,0,1737.5,11033

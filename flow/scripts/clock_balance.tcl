@@ -36,6 +36,24 @@ proc balance_arrival {iterm} {
   return $found
 }
 
+# Arrivals of the clock network alone, which is all that the branches'
+# moves change and read; a full search per try took most of its time
+proc balance_update {} {
+  sta::redirect_string_begin
+  report_clock_latency
+  sta::redirect_string_end
+}
+
+# Placement parasitics of the nets that a try touched, in place of a
+# design-wide estimate per try
+proc balance_refresh {nets} {
+  foreach net $nets {
+    if {$net ne "NULL" && $net ne ""} {
+      est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+  }
+}
+
 proc balance_loads {net} {
   return [lmap iterm [$net getITerms] {
     if {[$iterm isInputSignal]} { set iterm } else continue
@@ -186,7 +204,7 @@ proc balance_error {means targets} {
 
 # Span and mean of the flops' late arrivals: {span_slow mean_slow span_fast mean_fast}
 proc balance_span {} {
-  sta::worst_slack_cmd max
+  balance_update
   set slow {}
   set fast {}
   foreach pin [sta::all_registers -clock_pins] {
@@ -206,7 +224,7 @@ proc balance_span {} {
 
 # Arrival at each load of each net of a root's tree, as {net {{place arrival} ...}}
 proc balance_net_loads {nets} {
-  sta::worst_slack_cmd max
+  balance_update
   set net_loads {}
   foreach net $nets {
     if {[$net getFirstOutput] eq "NULL"} continue
@@ -249,12 +267,12 @@ proc balance_goals {input means targets candidates limit} {
       }
     }
 
-    # No wire across a macro row, no flop across one from its leaf buffer,
-    # and no crowded net
+    # No wire across a macro row, no branch across one from its new driver
+    # (the tree stage's limits count a gate's clock pin as a flop's), and no
+    # crowded net
     if {$near > $limit || [across_macro $nearest_place $point]
         || [llength [balance_loads $net]] >= 24} continue
-    if {[balance_flop [$input getInst]]
-        && [across_macro [balance_point [$net getFirstOutput]] $point]} continue
+    if {[across_macro [balance_point [$net getFirstOutput]] $point]} continue
     set predicted [list [expr {[lindex $means 0] - [lindex $arrival 0] + [lindex $nearest 0]}] \
                         [expr {[lindex $means 1] - [lindex $arrival 1] + [lindex $nearest 1]}]]
     lappend goals [list [balance_error $predicted $targets] $net]
@@ -265,7 +283,7 @@ proc balance_goals {input means targets candidates limit} {
 # Branches with a flop further than the tolerance from the targets,
 # furthest first, as {error input means root}
 proc balance_ranked {roots targets tolerance} {
-  sta::worst_slack_cmd max
+  balance_update
   set ranked {}
   foreach root $roots {
     foreach branch [balance_branches [balance_tree_nets $root]] {
@@ -316,37 +334,75 @@ proc balance_cost {span_slow span_fast limits} {
   return [expr {max($span_slow / [dict get $limits slow], $span_fast / [dict get $limits fast])}]
 }
 
-proc balance_clock_branches {tolerance reach tries sizes limits} {
+# A leaf buffer of another drive strength, one or two steps along the
+# ordered list of sizes: stronger for a late branch, weaker for an early one
+proc balance_size_options {input lag strengths} {
+  set inst [$input getInst]
+  if {![balance_buffer $inst]} {
+    return {}
+  }
+  set at [lsearch -exact $strengths [[$inst getMaster] getName]]
+  if {$at < 0} {
+    return {}
+  }
+  set options {}
+  foreach steps {1 2} {
+    set to [expr {$lag > 0 ? $at - $steps : $at + $steps}]
+    if {$to >= 0 && $to < [llength $strengths]} {
+      lappend options [list size [lindex $strengths $to]]
+    }
+  }
+  return $options
+}
+
+proc balance_resize {input master} {
+  set inst [$input getInst]
+  set was [[$inst getMaster] getName]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  balance_refresh [list [$input getNet] [[$inst findITerm Y] getNet]]
+  return $was
+}
+
+proc balance_clock_branches {tolerance reach tries sizes strengths widen limits} {
   global dbu
   set limit [expr {round($reach * $dbu)}]
+  set widen_share [expr {$widen / [dict get $limits slow]}]
   set started [clock seconds]
   lassign [balance_span] span_slow mean_slow span_fast mean_fast
   set before [list $span_slow $span_fast]
   set cost [balance_cost $span_slow $span_fast $limits]
   set targets [list $mean_slow $mean_fast]
+  # A branch is tried again, up to three times, once another branch has
+  # moved since its last try
   set done [dict create]
+  set last_kept -1
   set shifts [dict create]
   set moved 0
   set delays 0
+  set resized 0
   for {set step 0} {$step < $tries} {incr step} {
     set entry {}
     foreach candidate [balance_ranked [balance_roots] $targets $tolerance] {
-      if {![dict exists $done [balance_pin_name [lindex $candidate 1]]]} {
+      set name [balance_pin_name [lindex $candidate 1]]
+      if {![dict exists $done $name]
+          || ([lindex [dict get $done $name] 0] < $last_kept && [lindex [dict get $done $name] 1] < 3)} {
         set entry $candidate
         break
       }
     }
     if {$entry eq {}} break
     lassign $entry error input means root
-    dict set done [balance_pin_name $input] 1
+    set name [balance_pin_name $input]
+    set count [expr {[dict exists $done $name] ? [lindex [dict get $done $name] 1] + 1 : 1}]
+    dict set done $name [list $step $count]
     set from [$input getNet]
 
-    # The two nets that promise most, and for an early branch a delay
+    # The four nets that promise most, and for an early branch a delay
     # buffer, of the size whose delay so far suits it best or of every size
     # not yet tried
     set options {}
     foreach goal [lrange [balance_goals $input $means $targets \
-                            [balance_net_loads [balance_tree_nets $root]] $limit] 0 1] {
+                            [balance_net_loads [balance_tree_nets $root]] $limit] 0 3] {
       if {[lindex $goal 0] < $error - 3.0} {
         lappend options [list net [lindex $goal 1]]
       }
@@ -365,6 +421,7 @@ proc balance_clock_branches {tolerance reach tries sizes limits} {
         lappend options [list delay [lindex [lsort -real -index 0 $known] 0 1]]
       }
     }
+    lappend options {*}[balance_size_options $input $lag $strengths]
 
     set best {}
     foreach option $options {
@@ -372,10 +429,13 @@ proc balance_clock_branches {tolerance reach tries sizes limits} {
       if {$kind eq "net"} {
         $input disconnect
         $input connect $value
-      } else {
+        balance_refresh [list $from $value]
+      } elseif {$kind eq "delay"} {
         set buffer [balance_add_delay $input $value $delays]
+        balance_refresh [list $from [$input getNet]]
+      } else {
+        set was [balance_resize $input $value]
       }
-      estimate_parasitics -placement
       lassign [balance_span] slow_span slow_mean fast_span fast_mean
       set moved_stats [balance_branch_stats [balance_branch_flops $input]]
       set moved_means [lindex $moved_stats 0]
@@ -383,16 +443,26 @@ proc balance_clock_branches {tolerance reach tries sizes limits} {
       if {$kind eq "delay"} {
         dict set shifts $value [expr {[lindex $moved_means 0] - [lindex $means 0]}]
       }
+      # Kept where the span does not widen and either narrows or the branch
+      # comes nearer the mean, or where the branch comes at least 10 ps
+      # nearer and the span widens by no more than the allowance: the
+      # extremes' own branches come later, and a load that a move adds to
+      # a shared net must not stop every move
       set new_cost [balance_cost $slow_span $fast_span $limits]
-      if {$new_cost <= $cost + 0.002 && ($new_cost < $cost - 0.005 || $after < $error - 3.0)
-          && ($best eq {} || $new_cost < [lindex $best 0])} {
+      set kept [expr {($new_cost <= $cost + 0.002 && ($new_cost < $cost - 0.005 || $after < $error - 3.0))
+                      || ($new_cost <= $cost + 0.002 + $widen_share && $after < $error - 10.0)}]
+      if {$kept && ($best eq {} || $new_cost < [lindex $best 0])} {
         set best [list $new_cost $slow_span $fast_span $option $after]
       }
       if {$kind eq "net"} {
         $input disconnect
         $input connect $from
-      } else {
+        balance_refresh [list $from $value]
+      } elseif {$kind eq "delay"} {
         balance_remove_delay $input $buffer
+        balance_refresh [list $from]
+      } else {
+        balance_resize $input $was
       }
     }
     if {$best ne {}} {
@@ -401,17 +471,32 @@ proc balance_clock_branches {tolerance reach tries sizes limits} {
       if {$kind eq "net"} {
         $input disconnect
         $input connect $value
+        balance_refresh [list $from $value]
         set how "on [$value getName]"
         incr moved
-      } else {
+      } elseif {$kind eq "delay"} {
         balance_add_delay $input $value $delays
+        balance_refresh [list $from [$input getNet]]
         set how "behind $value"
         incr delays
+      } else {
+        set was [balance_resize $input $value]
+        set how "as $value in place of $was"
+        incr resized
       }
-      utl::info FLW 349 [format "branch %s from %.1f to %.1f ps off the mean %s; span %.1f ps at SS, %.1f ps at FF" \
-        [balance_pin_name $input] $error $after $how $span_slow $span_fast]
+      set last_kept $step
+
+      # The tries' readings re-estimate only the nets that they touched,
+      # which drifted 2 to 5 ps from a design-wide estimate over a whole
+      # run in the trials; each kept move therefore starts the next step
+      # from a design-wide estimate
+      set before_move [format "%.1f ps at SS, %.1f ps at FF" $span_slow $span_fast]
+      estimate_parasitics -placement
+      lassign [balance_span] span_slow - span_fast -
+      set cost [balance_cost $span_slow $span_fast $limits]
+      utl::info FLW 349 [format "branch %s from %.1f to %.1f ps off the mean %s; span %s, %.1f ps at SS and %.1f ps at FF on a design-wide estimate" \
+        [balance_pin_name $input] $error $after $how $before_move $span_slow $span_fast]
     }
-    estimate_parasitics -placement
   }
   utl::info FLW 351 [format "%d branches tried in %d s" [dict size $done] [expr {[clock seconds] - $started}]]
 
@@ -434,18 +519,21 @@ proc balance_clock_branches {tolerance reach tries sizes limits} {
       }
     }
   }
-  if {$removed} {
-    estimate_parasitics -placement
-  }
+  # The last reading against a design-wide estimate after the idle buffers
+  # are gone
+  lassign [balance_span] step_slow - step_fast -
+  estimate_parasitics -placement
   lassign [balance_span] span_slow mean_slow span_fast mean_fast
-  utl::info FLW 347 [format "%d clock branches moved, %d delayed, %d idle tree buffers removed; flops span %.1f ps, now %.1f ps at SS, %.1f ps, now %.1f ps at FF" \
-    $moved $delays $removed [lindex $before 0] $span_slow [lindex $before 1] $span_fast]
+  utl::info FLW 352 [format "flops span %.1f ps at SS, %.1f ps at FF at the last step; %.1f ps, %.1f ps on a design-wide estimate" \
+    $step_slow $step_fast $span_slow $span_fast]
+  utl::info FLW 347 [format "%d clock branches moved, %d delayed, %d resized, %d idle tree buffers removed; flops span %.1f ps, now %.1f ps at SS, %.1f ps, now %.1f ps at FF" \
+    $moved $delays $resized $removed [lindex $before 0] $span_slow [lindex $before 1] $span_fast]
   balance_report_extremes
 }
 
 # The earliest and latest flops at SS with their clock net's driver
 proc balance_report_extremes {} {
-  sta::worst_slack_cmd max
+  balance_update
   set times {}
   foreach pin [sta::all_registers -clock_pins] {
     if {![regexp {^(SDF|DFF)} [[[$pin instance] cell] name]]} continue

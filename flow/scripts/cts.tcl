@@ -691,7 +691,7 @@ if {[info exists clock_insertion_target]} {
 if {[info exists clock_balance_tolerance]} {
   source flow/scripts/clock_balance.tcl
   balance_clock_branches $clock_balance_tolerance $clock_balance_reach $clock_balance_tries \
-    $clock_balance_delays $clock_skew_limit
+    $clock_balance_delays $clock_balance_strengths $clock_balance_widen $clock_skew_limit
   set_placement_padding -global -left 1 -right 1
   detailed_placement
   estimate_parasitics -placement

@@ -50,8 +50,16 @@ set clock_skew_limit          {slow 50.0  fast 50.0}
 # (clock_balance.tcl)
 set clock_balance_tolerance   8.0
 set clock_balance_reach       20.0
-set clock_balance_tries       20
+set clock_balance_tries       60
 set clock_balance_delays      {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+# Leaf buffer sizes in order of drive strength, of which a branch may take
+# the next one or two, stronger where late and weaker where early
+set clock_balance_strengths   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+                               BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Widening of the span (ps at SS) that a move may cost where it brings its
+# branch at least 10 ps nearer the mean (clock_balance.tcl).
+# None for the slice, whose tree closes without it
+set clock_balance_widen       0.0
 set clock_delay_buffer        BUFx4_ASAP7_75t_L
 # Sizes that the chain's last buffer may take, so that the mean lands within
 # the tolerance where one BUFx4 step is larger (cts.tcl)

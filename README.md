@@ -71,7 +71,8 @@ Closed, for release 1.0 unless the 1.1 work is named:
   passing at every level, also from all-ones and random gate-level starts of
   the synthesized netlists (gatesim).
 - Mutants at every level (whole sign-off runs): tp_top 29 of 30 and 19 of
-  20 in control logic, tp_alloc 27 of 30 and 19 of 20, tp_slice 29 of 30 and
+  20 in control logic, tp_alloc 28 of 30 and 18 of 20 on the RTL with its
+  clock gates (27 of 30 and 19 of 20 on that of 1.0), tp_slice 29 of 30 and
   20 of 20 with the tag slice testbench (29 of 30 and 19 of 20 by the
   top-level testbench alone, which binds at a release), at this commit. At
   release 1.0 the slice read 30 of 30 here; a slower machine left two
