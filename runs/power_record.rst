@@ -143,17 +143,24 @@ Outside the memories the estimate falls by 27% at global route, and sign-off
 of the routed slice confirms it. Sign-off of both builds is given in the next
 table, in mW.
 
-=================== ============== ============== ========
-Group               1.0            1.1            Change
-                    (rebuild_1)    (power_3)
-=================== ============== ============== ========
-Clock tree          2.41           1.39           -42%
-Sequential          5.01           2.88           -43%
-Combinational       3.48           3.75           +8%
-Outside memories    10.90          8.02           -26.5%
-Memories            10.81          10.80
-Whole slice         21.71          18.82          -13.3%
-=================== ============== ============== ========
+=================== ============== ============== ============== ========
+Group               1.0            1.1            1.1            Change
+                    (rebuild_1)    (power_3)      (power_6)      to power_6
+=================== ============== ============== ============== ========
+Clock tree          2.41           1.39           1.34           -44%
+Sequential          5.01           2.88           2.88           -43%
+Combinational       3.48           3.75           3.65           +5%
+Outside memories    10.90          8.02           7.87           -27.8%
+Memories            10.81          10.80          10.80
+Whole slice         21.71          18.82          18.67          -14.0%
+=================== ============== ============== ============== ========
+
+``tp_slice_power_6`` is the slice of ``303baca``: the pins kept clear of the
+M5 straps and the tree stage's branch balancing in its final form (run
+record Allocator of Release 1.1: Tree and Global Route). It signed off with
+SIGNOFF PASS alone, setup +22.0 ps at SS, hold +10.0 ps at FF, and
+1,730.7 um2 of cells, 2.0% above 1.0. Its groups are summed from sign-off's
+instance power by the power groups that its run reports for each instance.
 
 The units of ``tp_slice_power_3`` that changed are given in the next table.
 
@@ -331,7 +338,12 @@ Run                            Span before    Span after     Moved, delayed
 ============================== ============== ============== ==============
 ``tp_slice_tree_balance_1``    53.5 ps        42.6 ps        7, 9
 ``tp_alloc_gating_3``          114.1 ps       52.6 ps        20, 1
+``tp_slice_power_6``           53.5 ps        34.5 ps        8, 6, 2
+``tp_alloc_power_1``           101.4 ps       57.6 ps        23, 0, 0
 ============================== ============== ============== ==============
+
+The last two rows come from the balancing of ``303baca`` (moved, delayed,
+resized), on the trees of the pins kept clear of the straps.
 
 The skew limits are 50 ps for the slice and 70 ps for the allocator, and
 the tree stage's own figures after repair equal the spans above. The
@@ -379,9 +391,19 @@ Block
 =====
 
 Outside the memories the block of release 1.0 draws 67.29 mW: 4 x 10.90 mW
-in the slices, 9.53 mW in the allocator and 14.14 mW in the top. The slice of
-1.1 takes 2.89 mW from each copy, 11.56 mW in all, so with the allocator and
-top unchanged the block would read 55.73 mW, 17.2% below 1.0. That is a
-projection; the block of 1.1 has not been built. The allocator's gating
-would add about 1.9 mW by its estimate, and the top's configuration registers
-and stations are the next candidates there.
+in the slices, 9.53 mW in the allocator and 14.14 mW in the top.
+
+The slice of ``303baca`` signed off alone at 7.87 mW outside its memories
+(``tp_slice_power_6``), 3.03 mW less in each copy. The allocator of the same
+commit (``tp_alloc_power_1``) has no sign-off figure: its global route ended
+at -153.0 ps of setup (run record Allocator of Release 1.1: Tree and Global
+Route). Its estimate on that global route (``make tp_alloc-power-estimate
+STAGE=10_grt``) reads 19.98 mW, 7.65 mW outside the memories: clock network
+3.46, sequential 2.48 and combinational 1.71 mW; 1.0's estimate at its tree
+stage read 4.22 mW in the clock network and 3.59 mW in the sequential group. The top has not been built with
+the partitions of 1.1; its RTL is that of 1.0.
+
+With the top at its 1.0 figure the block would read 31.46 + 7.65 + 14.14 =
+53.25 mW outside the memories, 20.9% below 1.0. That is a projection from
+one sign-off figure, one estimate and one figure of 1.0, not a sign-off
+figure of the block.

@@ -163,3 +163,8 @@ tp_slice_tree_balance_1,tp_slice,cts,0.0,0.0,9.6,,,1704.2,10580
 tp_alloc_gating_3,tp_alloc,cts,-3.2,-9.4,9.4,,,4148.0,31128
 tp_slice_power_5,tp_slice,grt,8.6,0.0,4.2,0,,1737.5,11033
 tp_slice_power_5,tp_slice,final,27.8,0.0,6.5,,0,1737.5,11033
+tp_slice_power_6,tp_slice,grt,3.6,0.0,-3.1,0,,1722.2,10823
+tp_slice_power_6,tp_slice,final,22.0,0.0,10.0,,0,1730.7,10920
+tp_alloc_power_1,tp_alloc,cts,-9.7,-32.6,10.0,,,4131.6,30927
+tp_alloc_power_1,tp_alloc,grt,-153.0,-1075.6,10.0,0,,4156.1,31196
+tp_alloc_power_grt_2,tp_alloc,grt,-302.7,-4631.1,10.0,0,,4159.7,31233

@@ -17,18 +17,18 @@ tp_alloc,wire_length_um,266905
 tp_slice,bench_lookups_per_cycle,8
 tp_slice,bench_workload_end_ns,8037
 tp_slice,bench_workload_start_ns,241
-tp_slice,cell_area_um2,1738.33
+tp_slice,cell_area_um2,1730.68
 tp_slice,core_area_um2,6902.11
 tp_slice,die_area_um2,7265.68
 tp_slice,excepted_endpoints,0
 tp_slice,exceptions,1
-tp_slice,hold_slack_ns,0.00788
+tp_slice,hold_slack_ns,0.009986
 tp_slice,period_ns,1
-tp_slice,power_mw,18.8187
-tp_slice,setup_slack_ns,0.008671
+tp_slice,power_mw,18.6661
+tp_slice,setup_slack_ns,0.022047
 tp_slice,synth_cells,8737
 tp_slice,timed_endpoints,11292
-tp_slice,wire_length_um,95666.1
+tp_slice,wire_length_um,93499.6
 tp_top,aspect,1.25
 tp_top,bench_lookups_per_cycle,8
 tp_top,bench_workload_end_ns,8037

@@ -1,0 +1,101 @@
+===============================================
+Allocator of Release 1.1: Tree and Global Route
+===============================================
+
+.. sectnum::
+
+Run ``tp_alloc_power_1`` is the first build of the allocator with every
+change of release 1.1 on ``main``: the clock gates of its idle registers,
+the partition pins kept 72 nm from the M5 straps, the strap pairs cut to the
+memory row, M5 closed over the memories after global route, and the tree
+stage's branch balancing. It was built from an empty ``build/`` at 6
+threads; every stage's inputs up to global route have the content of
+``303baca``.
+
+Tree Stage
+==========
+
+The first tree stage of this build, with the balancing of ``fec708d`` (two
+net options per branch, 40 tries, a full estimate and search per try),
+stopped at 78.1 ps of skew at SS against 70. Its balancing log showed why:
+the only moves that it kept were two of the lane 3 gates; every other try of
+an early gate, on a net of the register tree's delay chain or behind a delay
+buffer, brought the branch 25 to 46 ps nearer the mean but slowed the latest
+flops, on the register tree that shares those nets, by 1 to 3 ps, and was
+refused because the span widened. A try took about 11 s, most of it in the
+design-wide estimate and the whole timing search.
+
+The balancing of ``303baca`` re-estimates only the nets that a try touched
+and searches the clock network alone, which took a try with all its options
+to about 3 s; it lets a move widen the span by up to 2 ps where it brings
+its branch at least 10 ps nearer the mean (``clock_balance_widen``, set for
+the allocator alone), and refuses a branch across the macro row from its new
+driver, since the stage's limits count a gate's clock pin as a flop's. The
+tree stage then read, after its timing repair:
+
+::
+
+   [INFO FLW-0347] 23 clock branches moved, 0 delayed, 0 resized, 1 idle tree buffers removed; flops span 101.4 ps, now 57.6 ps at SS, 54.8 ps, now 40.2 ps at FF
+   [INFO FLW-0196] slow: flops at 276.5 to 334.1 ps, skew 57.6 ps against 70.0 ps
+   [INFO FLW-0196] fast: flops at 156.1 to 196.3 ps, skew 40.2 ps against 70.0 ps
+
+A trial on the same tree with the allowance at 3 ps wrote the same figures.
+An earlier form of the balancing, without the rule for gates and without a
+design-wide estimate after each kept move, reached 53.1 ps but left four
+clock pins across the memory row from their leaf buffers, and the stage
+stopped on that limit.
+
+Global Route
+============
+
+The global route stage ended at -153.0 ps of setup at SS (TNS -1,075.6 ps),
+with hold met at +10.0 ps at FF. Its setup repair had reached -8.0 ps on the
+global route's parasitics; its hold repair then added 96 buffers, and after
+their legalization and the incremental route the configuration inputs from
+the top were the worst paths:
+
+::
+
+   Startpoint: reg_addr[0] (input port clocked by clk)
+   Endpoint: reg_addr_q[0]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+        1    4.1   35.7   16.0  935.5 ^ reg_addr[0] (in)
+        1    5.5   47.0   50.9  986.4 ^ hold7114/Y (BUFx2_ASAP7_75t_R)
+        1   23.7  197.6   96.3 1082.7 ^ hold6442/Y (BUFx2_ASAP7_75t_R)
+        1    4.9   48.2  138.2 1220.8 ^ hold7115/Y (BUFx2_ASAP7_75t_R)
+        ...
+                            -153.0   slack (VIOLATED)
+
+The seven buffers of that path stand between x = 52.7 and 72.7 um and
+y = 4.9 and 16.2 um, in the strip between the south edge and the memory row
+(run record Allocator Detailed Route Convergence), and the path runs from
+one side of that window to the other four times. On ``cfg_total_ways[0]`` a
+buffer of the tree stage's hold repair stands at x = 36.3 um, 35 um west of
+both ends of its path, and the global route gave its two nets 33.0 fF and
+28.4 fF, where the placement estimate gives 7.1 fF and 6.6 fF. On placement
+parasitics the same path has +72.0 ps of setup at SS and +58.4 ps of hold
+at FF, so its five hold buffers are more than its hold needs once the wires
+are short.
+
+The budget of these inputs counts from the register nearest the mean at
+both corners together, which is ``curve_address[0]`` behind the curve port's
+gate: 23 ps after the mean at SS and 17.5 ps before it at FF. The
+configuration registers behind their load gate arrive 34 ps after it at FF,
+so each such input needs about 35 ps of delay for hold at FF, and the hold
+repair puts it in a strip that has no room beside the path.
+
+A second setup repair on the routed wires, keeping every hold buffer, was
+tried in the global route stage (``tp_alloc_power_grt_2``). It read -7.9 ps on its own estimate, and
+after its buffers were legalized and routed the stage ended at -302.7 ps on
+``cfg_total_ways[0]``, whose first two nets had grown to 33.0 and 28.4 fF.
+It was not kept.
+
+Open
+====
+
+The detailed route and ECO of ``tp_alloc_power_1`` were run from the global
+route at -153.0 ps; their result is given in the run table. Leads for the
+next build, none of them tried: hold repair of the configuration inputs by
+cell sizes and thresholds before buffers, room kept for them at the south
+edge (placement padding or a density limit in the strip), and a reference
+register for the port budgets whose arrival agrees with the mean at both
+corners.

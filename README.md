@@ -32,31 +32,42 @@ checkout of `dc4b7a2` rebuilds release 1.0, as the release notes say.
 | tp_top | `tp_top_clean_1` | `build/tp_top/signoff` | **SIGNOFF PASS** (30 checks) | SIGNOFF PASS, `build/tp_top/release` |
 
 **Release 1.1, power on the sustained workload, is under way on `main` and
-is not signed off.** Its slice is built and signed off alone; the allocator
-and the top have not been built with it, so no block figure of 1.1 exists
-yet. The power record (run record Power Record) gives where the power of
-1.0 goes and what changed. The state at this commit:
+is not signed off.** At `303baca` its slice is built and signed off alone;
+its allocator meets its tree limits but not setup at global route, and the
+top has not been built with them, so no block figure of 1.1 exists yet. The
+power record (run record Power Record) gives where the power of 1.0 goes and
+what changed. The state at this commit:
 
 - The slice's forwarding copies (`loop_set`, `previous_set`, 1,024 flops)
   load only at the edge that selects them, and the payload waits from S3 to
-  S5 in three slots written in turn. In `tp_slice_power_3` the slice reads
-  SIGNOFF PASS with 18.82 mW on the workload, 8.02 mW outside the memories
-  against 10.90 mW in 1.0 (27% less), setup +8.7 ps, hold +7.9 ps and
-  2.5% more cell area (1,738.3 um2).
-- The partitions keep the core of their frozen outline, the slice's flow
-  repairs its outputs' hold against sign-off's reference register, and the
-  ECO stage repairs hold at FF below 5 ps.
-- Clock gating of the allocator's idle registers was tried and left out: its
-  tree missed the skew limit (114.4 ps at SS against 70 ps). The tree
-  builder puts the gates on a tree of their own, and the thinned register
-  tree came out 44 ps after the mean.
-- The allocator and the top of 1.0 were rebuilt here for their power record.
-  The allocator signed off with the release figures (`tp_alloc_rebuild_1`,
-  21.90 mW, 9.53 mW outside its memories), and so did the top
-  (`tp_top_rebuild_1`, 122.88 mW for the block, 14.14 mW in the top's own
-  cells). Outside the memories the block of 1.0 draws 67.29 mW, and the
-  slice of 1.1 alone would take it to 55.73 mW, 17.2% less, a projection
-  until the block of 1.1 is built.
+  S5 in three slots written in turn. With the flow of `303baca`
+  (`tp_slice_power_6`) the slice reads SIGNOFF PASS with 18.67 mW on the
+  workload, 7.87 mW outside the memories against 10.90 mW in 1.0 (27.8%
+  less), setup +22.0 ps at SS, hold +10.0 ps at FF and 2.0% more cell area
+  (1,730.7 um2).
+- The allocator's idle registers (lost-event and status counts, curve
+  memory port, curve points, engine winner, page products and hull) are
+  behind clock gates with their loads' own enables and `scan_en`. Its bench,
+  mutants and coverage pass with them.
+- The tree stage balances the branches of every clock root: a branch far
+  from the flops' mean moves to another net of its own root, waits behind a
+  delay buffer, or takes another leaf buffer size (`flow/README.rst`,
+  section Clock Tree). The allocator's tree went from 101.4 to 57.6 ps of
+  skew at SS against 70 ps, and the slice's from 53.5 to 34.5 ps against 50.
+- The allocator of `303baca` (`tp_alloc_power_1`) ended its global route at
+  -153.0 ps of setup at SS, on configuration inputs from the top whose hold
+  buffers lie up to 35 um off their path and whose routed nets hold four to
+  five times the capacitance of the placement estimate (run record Allocator
+  of Release 1.1: Tree and Global Route). A second setup repair on the
+  routed wires made it -302.7 ps and was not kept. This is open.
+- Partition pins stay 72 nm clear of the M5 straps, M5 is closed to signals
+  over the allocator's memories after its global route, and its channel
+  strap pairs end at the memory row (run record Allocator Detailed Route
+  Convergence).
+- Outside the memories the block of 1.0 draws 67.29 mW (`tp_top_rebuild_1`,
+  with `tp_alloc_rebuild_1`). The slice's sign-off figure, the allocator's
+  estimate at global route (7.65 mW) and the top of 1.0 give 53.25 mW, 20.9%
+  less: a projection, not a sign-off figure.
 - The release build of 1.1 from an empty `build/` has not been run.
 
 **RTL freeze is declared** (Chaudiere-TP Specification, section RTL Freeze):
@@ -128,7 +139,11 @@ Open:
   of 1.0 the detailed route then reached no marker in 12 passes in place of
   51, with a 12 GB peak in place of 25 GB, though not in less time, and the
   gap of about 40 ps between the global route's setup estimate and
-  extraction stayed as it was. No level has yet been signed off with them.
+  extraction stayed as it was. The slice of 1.1 signed off with them
+  (`tp_slice_power_6`); the allocator has not.
+- The allocator of 1.1 misses setup at global route by 153 ps on its
+  configuration inputs (see Status); the leads, none tried yet, are in run
+  record Allocator of Release 1.1: Tree and Global Route.
 - Repeatability. Release 1.0 was built three times from the same flow
   inputs: the clean release run on an earlier machine, a rebuild on another
   machine of the same kind, and a rebuild on this one, whose slice was
@@ -179,7 +194,7 @@ signoff`, and `make handoff` at `3ad8932` on them.
 | Outline aspect | height to width 1:1 to 1.25:1 | 1.250 (240.19 x 300.24 um) | floorplan |
 | Plain channels | at most 12 um | 8.62 to 10.79 um | make design-checks |
 | Cells | about 110,000, 41 macros | 73,300 at synthesis (tp_slice 9,082 x 4, tp_alloc 29,137, tp_top 7,825), 41 macros | sign-off runs above |
-| Power on the workload (TT) | release 1.1: block outside the memories at least 15% below 1.0 | 1.0: block 122.84 mW (`tp_top_clean_1`), slice 21.71 mW, 10.90 mW outside its memories; 1.1 so far: slice 18.82 mW, 8.02 mW outside its memories (`tp_slice_power_3`); block not yet measured | sign-off runs above, run record Power Record |
+| Power on the workload (TT) | release 1.1: block outside the memories at least 15% below 1.0 | 1.0: block 122.84 mW (`tp_top_clean_1`), slice 21.71 mW, 10.90 mW outside its memories; 1.1 so far: slice 18.67 mW, 7.87 mW outside its memories (`tp_slice_power_6`); allocator and block not yet signed off | sign-off runs above, run record Power Record |
 
 ## Building and testing
 
@@ -187,9 +202,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model tests,
 the reset simulation, sign-off's design, bench, mutant and coverage checks at
 every level, the slice from RTL through global placement with the floorplan
 and flow checks, and sign-off's early checks on every level. It passed its 7
-targets in 18 minutes on 15 cores from a clean clone of `51482e8` with an
-empty home, with builds running beside it (later commits: documents, the
-run table and `scripts/power_units.py`, which `make ci` does not run).
+targets in 21 minutes on 15 cores from a clean clone of `303baca` with an
+empty home, with two partition builds running beside it (later commits:
+documents and the run table, which `make ci` does not read).
 
 Other targets:
 
