@@ -89,13 +89,45 @@ after its buffers were legalized and routed the stage ended at -302.7 ps on
 ``cfg_total_ways[0]``, whose first two nets had grown to 33.0 and 28.4 fF.
 It was not kept.
 
+Hold Buffers Moved onto Their Paths
+===================================
+
+The global route stage was run again on the same tree database in a folder
+of its own (``tp_alloc_power_grt_3``), with every hold buffer moved to the
+midpoint of its driver and the centre of its loads, in six passes, after the
+repair and before the legalizer (``hold_smoothing_passes``, FLW-0353): 1,051
+hold buffers, 1,082 moves. The stage then read -61.2 ps of setup at SS in
+place of -153.0 ps (TNS -968.4 ps), and hold +6.4 ps at FF. The worst path
+is the same kind of input, now with short wires (2.1 to 6.7 fF per net) and
+seven buffers in a row:
+
+::
+
+   Startpoint: reg_addr[9] (input port clocked by clk)
+   Endpoint: reg_addr_q[9]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+                      349.6  349.6   clock network delay (propagated)
+                      570.0  919.6 ^ input external delay
+        1    4.9   43.1   45.8  977.1 ^ hold7098/Y (BUFx2_ASAP7_75t_R)
+        ...
+        1    2.1   22.1   45.7 1301.1 ^ hold7101/Y (BUFx2_ASAP7_75t_R)
+                      295.6 1295.6   clock network delay (propagated)
+                             -61.2   slack (VIOLATED)
+
+The next paths are internal (``u_curve_points.fraction[2]`` to a counter
+memory, -29.6 ps) or the same inputs (-26.5 ps). What is left on the inputs
+is the window between hold at FF and setup at SS that the reference register
+leaves them: their registers arrive 54 ps before it at SS and 34 ps after it
+at FF. The step is in ``grt.tcl`` and set for the allocator alone; the same
+check run in the flow's own stage from the committed script gave the same
+figures.
+
 Open
 ====
 
-The detailed route and ECO of ``tp_alloc_power_1`` were run from the global
-route at -153.0 ps; their result is given in the run table. Leads for the
-next build, none of them tried: hold repair of the configuration inputs by
-cell sizes and thresholds before buffers, room kept for them at the south
-edge (placement padding or a density limit in the strip), and a reference
-register for the port budgets whose arrival agrees with the mean at both
-corners.
+No allocator of release 1.1 has been routed in detail to its ECO and signed
+off yet. Leads for the remaining 61 ps, none of them tried: a tree whose
+branches keep the configuration registers and the reference register
+together at both corners (the balancing weighs each corner against its own
+mean, and these two groups differ in opposite directions), hold repair of the
+inputs by cell sizes and thresholds before buffers, and the ECO stage's
+threshold swaps, which closed -47.0 ps in 1.0.

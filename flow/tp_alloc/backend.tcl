@@ -79,6 +79,12 @@ set hold_margin               10.0
 # sizing, threshold swaps and pin swaps alone, which met 20 ps of margin.
 set eco_repair_options        {-skip_buffer_removal -skip_buffering -skip_gate_cloning}
 
+# Hold buffers move between their driver and loads before the global route
+# stage legalizes them, in six passes (grt.tcl): on the tree database of
+# tp_alloc_power_1 the stage then read -61.2 ps of setup at SS in place of
+# -153.0 ps
+set hold_smoothing_passes     6
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

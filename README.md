@@ -59,7 +59,9 @@ what changed. The state at this commit:
   buffers lie up to 35 um off their path and whose routed nets hold four to
   five times the capacitance of the placement estimate (run record Allocator
   of Release 1.1: Tree and Global Route). A second setup repair on the
-  routed wires made it -302.7 ps and was not kept. This is open.
+  routed wires made it -302.7 ps and was not kept. Moving each hold buffer
+  between its driver and loads before legalization (now in the allocator's
+  global route stage) took the same tree to -61.2 ps. This is open.
 - Partition pins stay 72 nm clear of the M5 straps, M5 is closed to signals
   over the allocator's memories after its global route, and its channel
   strap pairs end at the memory row (run record Allocator Detailed Route
@@ -141,9 +143,10 @@ Open:
   gap of about 40 ps between the global route's setup estimate and
   extraction stayed as it was. The slice of 1.1 signed off with them
   (`tp_slice_power_6`); the allocator has not.
-- The allocator of 1.1 misses setup at global route by 153 ps on its
-  configuration inputs (see Status); the leads, none tried yet, are in run
-  record Allocator of Release 1.1: Tree and Global Route.
+- The allocator of 1.1 misses setup at global route by 61 ps on its
+  configuration inputs, with its hold buffers moved onto their paths (see
+  Status); the leads, none tried yet, are in run record Allocator of
+  Release 1.1: Tree and Global Route.
 - Repeatability. Release 1.0 was built three times from the same flow
   inputs: the clean release run on an earlier machine, a rebuild on another
   machine of the same kind, and a rebuild on this one, whose slice was
