@@ -124,6 +124,13 @@ figures.
 Open
 ====
 
+The clock arrivals themselves move between the estimates: on the global
+route database with placement parasitics the reference register arrives at
+315.3 ps at SS and ``total_ways[0]`` at 275.9 ps, and on the global route's
+own parasitics at 349.6 ps and 302.9 ps, 34.3 and 27.0 ps later. The tree
+stage balances on placement parasitics, so a tree balanced on the global
+route's clock wires is another lead.
+
 No allocator of release 1.1 has been routed in detail to its ECO and signed
 off yet. Leads for the remaining 61 ps, none of them tried: a tree whose
 branches keep the configuration registers and the reference register
