@@ -121,6 +121,27 @@ at FF. The step is in ``grt.tcl`` and set for the allocator alone; the same
 check run in the flow's own stage from the committed script gave the same
 figures.
 
+Detailed Route
+==============
+
+Two detailed routes ran at 6 threads side by side, each stopped unfinished
+when the session ended: ``tp_alloc_power_1`` from its global route at
+-153.0 ps, and ``tp_alloc_power_grt_3`` from the global route with the hold
+buffers moved. Their marker counts after each pass were these:
+
+======================== ==========================================================
+Run                      Markers after passes 0, 1, 2, ...
+======================== ==========================================================
+``tp_alloc_power_1``     19,388, 8,001, 8,063, 3,589, 2,571, 2,059, 1,842, 1,685,
+                         1,476, 1,193, 874, 749 (2 h 43 min to pass 11)
+``tp_alloc_power_grt_3`` 18,187, 6,930, 6,367 (1 h 9 min to pass 2)
+======================== ==========================================================
+
+Both had reached 12.3 GB. On the tree database of 1.0 with the same routing
+changes the route had reached no marker in 12 passes (run record Allocator
+Detailed Route Convergence), so the route of 1.1 converges more slowly; where
+its markers lie has not been read.
+
 Open
 ====
 

@@ -61,7 +61,9 @@ what changed. The state at this commit:
   of Release 1.1: Tree and Global Route). A second setup repair on the
   routed wires made it -302.7 ps and was not kept. Moving each hold buffer
   between its driver and loads before legalization (now in the allocator's
-  global route stage) took the same tree to -61.2 ps. This is open.
+  global route stage) took the same tree to -61.2 ps. The detailed routes
+  from both were stopped unfinished, the first at 749 markers after 12
+  passes. This is open.
 - Partition pins stay 72 nm clear of the M5 straps, M5 is closed to signals
   over the allocator's memories after its global route, and its channel
   strap pairs end at the memory row (run record Allocator Detailed Route
