@@ -33,7 +33,7 @@ set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
 read_sdc constraints/$level.sdc
 if {![llength [all_clocks]]} {
-  utl::error FLW 350 "constraints/$level.sdc defines no clock"
+  utl::error FLW 355 "constraints/$level.sdc defines no clock"
 }
 
 source $platform_dir/setRC.tcl

@@ -145,7 +145,7 @@ proc memory_blockages {} {
     $blockage setExceptPGNetsObstruction
     incr count
   }
-  utl::info FLW 344 "$count signal blockages on M5 over the memories"
+  utl::info FLW 356 "$count signal blockages on M5 over the memories"
 }
 
 proc grt_route_edits {} {
