@@ -66,6 +66,15 @@ scan_in           2         in     scan chain inputs
 scan_out          2         out    scan chain outputs
 ================= ========= ====== ==============================================================
 
+The slice registers ``rst_n``, ``cfg_port``, ``cfg_sample_shift`` and ``rec_in``
+at its boundary. A record sampled at ``rec_in`` at edge *m* leaves ``rec_out``
+at edge *m*\ +5, with its event on ``evt_lane0`` or ``evt_lane1`` and its bits
+of ``stat_drop`` and ``stat_bind_err``. From the edge after the first at which
+``rst_n`` is sampled low, the valid bits of ``rec_out``, ``evt_lane0`` and
+``evt_lane1``, ``stat_drop`` and ``stat_bind_err`` are low. With X the first
+edge at which ``rst_n`` is sampled high, records are taken from edge X+1 and
+can be lookups from edge X+136.
+
 Allocator Ports
 ===============
 
@@ -103,6 +112,18 @@ overrun count, 9 the epoch count and 10 the status word (bit 0 clear done,
 bit 1 epoch running). The top drops ``reg_req`` to cancel a read. A read that
 has already taken a counter port still returns ``reg_ack`` within four cycles,
 and the top ignores it.
+
+The allocator registers ``evt_0`` to ``evt_7``, ``reg_req``, ``reg_addr``,
+``quota_credit`` and ``cfg_epoch_cycles`` at its boundary. An event sampled at
+edge *m* takes its lane's read port at edge *m*\ +1, and a ``quota_credit``
+sampled at edge *m* is counted from edge *m*\ +1. A ``cfg_epoch_cycles`` value
+sampled at edge *m* is compared from edge *m*\ +1, so a value that the timer has
+already reached raises the tick at edge *m*\ +2. The other ``cfg_`` inputs are
+sampled at the scan start. ``reg_addr`` is valid at the first edge at which
+``reg_req`` is sampled high. ``reg_req`` is held until ``reg_ack``, or dropped to
+cancel a waiting read, and is sampled low at one edge at least between two
+reads. A read of an allocator register sampled at edge *m* is answered at edge
+*m*\ +1 with the value held at edge *m*.
 
 Requests That Meet
 ==================
@@ -159,8 +180,8 @@ C4   A waiting register read and events on its    The read takes the first edge 
      lane                                         anyway after waiting 32 cycles, and the event of that edge is
                                                   then lost. The edge is not predictable from outside, because
                                                   the APB clock is asynchronous.
-C5   A register read and the epoch scan on one    The read waits until the scan has left the lane.
-     lane
+C5   A register read and the epoch scan on one    The read waits until the scan has left the lane. That wait
+     lane                                         counts towards the 32 cycles of case C4.
 C6   A register read and other operations on the  The read returns the count after every operation on the word
      same counter word                            with an earlier read edge and before every later one, so a
                                                   read after the word's scan returns the decayed count.
@@ -190,9 +211,11 @@ E3   A write of CFG_SAMPLE_SHIFT and records in   Each record is sampled with on
      flight                                       may use either value.
 E4   A tick and a running epoch, for example      The tick is held and adds one to OVERRUN_COUNT. Further ticks
      during a quota stall                         merge with it and add one each. The held epoch's scan starts
-                                                  two edges after the 16th quota word is accepted, uses the
-                                                  configuration present at that scan start and adds one to
-                                                  EPOCH_COUNT then. The timer keeps its own phase.
+                                                  at A+4, four edges after the 16th quota word is accepted at
+                                                  edge A, uses the configuration present at that scan start and
+                                                  adds one to EPOCH_COUNT then. A tick at A+2 still merges with
+                                                  the held tick, and a tick at A+3 is held for the epoch after
+                                                  it. The timer keeps its own phase.
 ==== ============================================ ==============================================================
 
 Quota stream

@@ -275,7 +275,9 @@ Port priority
 
 The read port of a lane serves the epoch scan, register reads and events, in
 that order of priority. A register read waits for an edge without an event on
-its lane, and takes the port anyway after waiting 32 cycles. An event that
+its lane, and takes the port anyway after waiting 32 cycles. The 32 cycles
+include any wait behind the scan, so a read that has waited that long takes the
+first edge after the scan leaves its lane. An event that
 loses the port is not counted, and the lane's lost-event count increments.
 
 Clear sweep
@@ -295,8 +297,8 @@ The epoch timer is zero at edge R+264 and increments by one at each later edge.
 At the edge where it would reach ``cfg_epoch_cycles`` (compared as greater or
 equal), the tick is raised and the timer restarts from zero. With a constant
 ``cfg_epoch_cycles`` of *E*, tick *j* (from 1) is raised at edge
-R+264+\ *jE*. The timer reads ``cfg_epoch_cycles`` at every edge, so a new
-value takes effect at once and is not latched by an epoch.
+R+264+\ *jE*. A value of 0 acts as 1. The timer reads ``cfg_epoch_cycles`` at
+every edge, so a new value takes effect at once and is not latched by an epoch.
 
 An epoch runs from its tick until edge A+2, where A is the edge at which its
 16th quota word is accepted at the top's quota port. The allocator learns of
@@ -304,8 +306,11 @@ that word through the returned credit, which is registered at the top and again
 at the allocator boundary, so it has all four credits back at A+2. A tick raised
 while an epoch is pending or running, up to and including edge A+1, is held and
 counted as an overrun. Further ticks while one is held are counted as overruns
-and merged with it. A held tick starts its scan at edge A+4. A tick raised at
-A+2 or later is not held, and its scan also starts two edges later.
+and merged with it. A held tick starts its scan at edge A+4. With no tick
+held, a tick raised at A+2 or later is not held, and its scan starts two edges
+later. A held tick
+stays pending until its scan starts at A+4, so a tick at A+2 merges with it and
+counts as an overrun, and a tick at A+3 is held for the epoch after it.
 
 Epoch steps
 -----------
@@ -355,7 +360,19 @@ next epoch.
    device order, with pages = ways x ``cfg_pages_per_way``. The product fits in
    28 bits because ways is at most 16 and ``cfg_pages_per_way`` has 24 bits.
 
-The epoch ends when its 16th quota word is accepted at the top's quota port.
+With ``quota_ready`` high, the 16th quota word of an epoch is accepted at most
+*N* cycles after its scan start, with *N* as in the next table. The engine
+takes longest when every hull has each point up to ``WAYS`` as a vertex and
+CFG_TOTAL_WAYS exceeds 16 x ``WAYS``, so every device takes its ways one
+segment at a time.
+
+====== ======= ======= ======= ======= =======
+WAYS   12      13      14      15      16
+====== ======= ======= ======= ======= =======
+*N*    9,454   10,062  10,670  11,278  11,950
+====== ======= ======= ======= ======= =======
+
+The epoch ends at edge A+2.
 
 Top
 ===
@@ -467,8 +484,10 @@ or counted as lost, exactly once. A counter word changes only by events, by
 the decay of the epoch scan and by the clear sweep.
 
 STATUS bit 0 is low from ``rst_n`` until the clear sweep of the allocator has
-ended and then stays high. STATUS bit 1 is high from an epoch's scan start
-until its 16th quota word is accepted. Because the APB clock is asynchronous,
+ended and then stays high. STATUS bit 1 is high while an epoch runs, from the
+edge after its tick to edge A+2, and stays high into a held epoch that starts at
+A+4. DROP_COUNT and BIND_ERR_COUNT include a record sampled at edge *n* from
+edge *n*\ +9 on. Because the APB clock is asynchronous,
 a read of a count or of STATUS returns the value held at one edge during the
 access.
 
