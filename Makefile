@@ -8,7 +8,7 @@ SIGNOFF   ?= signoff
 JOBS      ?= 4
 PYTHON    ?= python3
 
-.PHONY: all ci model-test cases reset-sim reset-sim-netlist bench mutants coverage early flow help
+.PHONY: all ci model-test cases reset-sim reset-sim-netlist bench bench-ways mutants coverage early flow help
 all: flow
 
 include flow/flow.mk
@@ -21,6 +21,7 @@ help:
 	@echo "model-test  reference model tests"
 	@echo "cases       regenerate tests/cases from the reference model"
 	@echo "bench       sign-off design and bench checks at every level"
+	@echo "bench-ways  top-level testbench on a 12-way build"
 	@echo "mutants     sign-off mutant check at every level"
 	@echo "coverage    sign-off line and branch coverage at every level"
 	@echo "reset-sim   four-state reset simulation of the top (Icarus)"
@@ -34,8 +35,13 @@ help:
 model-test:
 	$(PYTHON) -m pytest -q tests
 
+# Cases of the sign-off benches at the RTL's WAYS, and of a smaller build
+BENCH_WAYS       := 12
+BENCH_WAYS_CASES := tests/cases/ways$(BENCH_WAYS)
+
 cases:
 	$(PYTHON) tests/gen_cases.py
+	$(PYTHON) tests/gen_cases.py --ways $(BENCH_WAYS) --out $(BENCH_WAYS_CASES)
 
 reset-sim:
 	$(PYTHON) scripts/reset_sim.py
@@ -52,6 +58,10 @@ bench:
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench -j $(JOBS) \
 	    --out build/ci/$$level-bench || exit 1; \
 	done
+
+bench-ways:
+	$(PYTHON) scripts/bench_ways.py --ways $(BENCH_WAYS) --cases $(BENCH_WAYS_CASES) \
+	  --build build/bench-ways -j $(JOBS)
 
 mutants:
 	@for level in $(LEVELS); do \
@@ -85,7 +95,7 @@ flow: tp_top-dpl
 # ----------------------------------------------------------------------------
 ci:
 	@passed=0; failed=0; \
-	for target in model-test reset-sim bench mutants coverage ci-flow early; do \
+	for target in model-test reset-sim bench bench-ways mutants coverage ci-flow early; do \
 	  if $(MAKE) --no-print-directory $$target; then \
 	    passed=$$((passed + 1)); echo "ci: $$target passed"; \
 	  else \

@@ -17,7 +17,10 @@ degrades a result, a count or a budget figure without breaking the function.
 
 The findings are listed in the next table. A bench run is a run of the
 top-level testbench, and the other entries name the reference model, a sign-off
-check or one of the project's own scripts.
+check or one of the project's own scripts. Sign-off runs the testbench with
+``WAYS`` at its default of 16, and ``make bench-ways`` runs every bench run
+again on a build with ``WAYS`` = 12, from cases that the reference model writes
+for 12 ways, together with the run way_limit, which fills one set past its ways.
 
 === ========================================== ======== ========================================== ==============================
 ID  Failing case                               Severity Fix                                        Covered by

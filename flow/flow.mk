@@ -33,7 +33,8 @@ LATE_STAGES    := stitch cts grt drt eco final
 FLOW_TCL       := flow/scripts/load.tcl flow/scripts/report.tcl \
                   flow/scripts/pins.tcl flow/scripts/ties.tcl
 STAMP          := flow/scripts/stamp.sh
-export STAMP_SETTINGS = $(strip $(DONT_USE_CELLS) $(SYNTH_ARGS) $(ABC_AREA) $(ABC_CLOCK_PERIOD_IN_PS))
+include $(FLOW_DIR)/ways.mk
+export STAMP_SETTINGS = $(strip $(DONT_USE_CELLS) $(SYNTH_ARGS) $(ABC_AREA) $(ABC_CLOCK_PERIOD_IN_PS) WAYS=$(WAYS))
 
 # ----------------------------------------------------------------------------
 # Inputs of each level
@@ -47,7 +48,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
        WORK_HOME=$(PROJECT_DIR)/$(BUILD_ROOT)/$(1)/orfs \
        FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(call level_cores,$(1)) \
-       DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+       DONT_USE_CELLS='$(DONT_USE_CELLS)' WAYS=$(WAYS) \
        $(if $(SYNTH_ARGS),SYNTH_ARGS='$(SYNTH_ARGS)') \
        $(if $(ABC_AREA),ABC_AREA=$(ABC_AREA)) \
        $(if $(ABC_CLOCK_PERIOD_IN_PS),ABC_CLOCK_PERIOD_IN_PS=$(ABC_CLOCK_PERIOD_IN_PS))

@@ -3,6 +3,7 @@
 // ============================================================================
 
 module tp_alloc #(
+  // Shadow-tag ways, 12 to 16, given by tp_top's WAYS
   parameter int WAYS = 16
 ) (
   input  logic        clk,

@@ -3,8 +3,8 @@
 // ============================================================================
 
 module tp_top #(
-  // Reported in INFO only. The partitions keep their own default, which must
-  // match.
+  // Shadow-tag ways, 12 to 16: passed to every tag slice and the allocator,
+  // and reported in INFO
   parameter int WAYS = 16
 ) (
   input  logic         clk,
@@ -156,7 +156,9 @@ module tp_top #(
   // Tag slices
   // ==========================================================================
 
-  tp_slice u_slice_0 (
+  tp_slice #(
+    .WAYS (WAYS)
+  ) u_slice_0 (
     .clk              (clk),
     .rst_n            (clk_rst_n),
     .cfg_port         (2'd0),
@@ -173,7 +175,9 @@ module tp_top #(
     .scan_out         (scan_out[1:0])
   );
 
-  tp_slice u_slice_1 (
+  tp_slice #(
+    .WAYS (WAYS)
+  ) u_slice_1 (
     .clk              (clk),
     .rst_n            (clk_rst_n),
     .cfg_port         (2'd1),
@@ -190,7 +194,9 @@ module tp_top #(
     .scan_out         (scan_out[3:2])
   );
 
-  tp_slice u_slice_2 (
+  tp_slice #(
+    .WAYS (WAYS)
+  ) u_slice_2 (
     .clk              (clk),
     .rst_n            (clk_rst_n),
     .cfg_port         (2'd2),
@@ -207,7 +213,9 @@ module tp_top #(
     .scan_out         (scan_out[5:4])
   );
 
-  tp_slice u_slice_3 (
+  tp_slice #(
+    .WAYS (WAYS)
+  ) u_slice_3 (
     .clk              (clk),
     .rst_n            (clk_rst_n),
     .cfg_port         (2'd3),
@@ -228,7 +236,9 @@ module tp_top #(
   // Allocator
   // ==========================================================================
 
-  tp_alloc u_alloc (
+  tp_alloc #(
+    .WAYS (WAYS)
+  ) u_alloc (
     .clk               (clk),
     .rst_n             (clk_rst_n),
     .evt_0             (event_lane[0]),

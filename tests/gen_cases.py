@@ -3,6 +3,7 @@
 # gen_cases.py  Testbench stimulus and expectations from the model
 # ============================================================================
 
+import argparse
 import bisect
 import pathlib
 import random
@@ -137,8 +138,8 @@ FOREIGN_EDGES = 240
 FLAG_EDGES = 90
 
 # Engine latency after the scan until its 16 quota words have left with
-# quota_ready high. The specification does not bound it, so the bench takes
-# this bound: 3000 cycles and 40 more for each way given out.
+# quota_ready high: 3000 cycles and 40 more for each way given out, which with
+# 16 x WAYS ways lies above the specification's bound
 def engine_edges(total_ways, ways):
     return 3000 + 40 * min(total_ways, 16 * ways)
 
@@ -480,7 +481,7 @@ def class_byte(klass):
     return CODE_IDLE if klass is None else klass
 
 
-def emit(case):
+def emit(case, folder):
     early = Simulation(case, late=False)
     late = Simulation(case, late=True)
     for index, (first, second) in enumerate(zip(early.signature(), late.signature())):
@@ -575,7 +576,7 @@ def emit(case):
         "quotas":  quota_lines,
     }
     for kind, lines in files.items():
-        path = CASES / ("%s_%s.hex" % (case.name, kind))
+        path = folder / ("%s_%s.hex" % (case.name, kind))
         if not lines:
             if path.exists():
                 path.unlink()
@@ -1449,12 +1450,46 @@ def directed(name, ways):
     return case
 
 
+def way_limit(ways):
+    """WAYS+1 tags in one set, then the first again, which the last miss evicted."""
+    case = Case("way_limit", 1111, ways)
+    rng = case.rng
+    pages = set_pages(rng, rng.randrange(64), ways + 1)
+    pages.append(pages[0])
+    edges = [FIRST_LOOKUP + 5 * number + rng.randrange(3) for number in range(len(pages))]
+    for edge, page in zip(edges, pages):
+        case.records(edge, [pack_port(record(rng, 0, page), 0), 0, 0, 0])
+
+    case.read(FLAG_EDGES, INFO)
+
+    # Every word of the lane's device, where each lookup counts as a miss
+    after = edges[-1] + 100
+    for position in range(17):
+        for half in (0, 1):
+            case.read(after, counter_address(0, 0, position, half))
+    case.op(OP_END, case.busy + 20)
+    case.watchdog_us = 20
+
+    def first_tag_evicted(simulation):
+        classes = simulation.classes[0]
+        if [classes[edge][0] for edge in edges] != [16] * len(edges):
+            raise SystemExit("gen_cases: way_limit lookups do not all miss")
+        if simulation.partitioners[0].counter(0, 0, 16) != (len(edges), 0):
+            raise SystemExit("gen_cases: way_limit misses are not all counted at position 16")
+    case.checks.append(first_tag_evicted)
+    return case
+
+
 RUNS = [
     workload, forwarding, conflicts, quota_stall, epoch_config, counter_reads, decay_case,
     resets, presetn_cancel, curves,
     lambda ways: directed("register_map", ways),
     lambda ways: directed("apb_reset", ways),
 ]
+
+# The sign-off bench takes at most twelve runs, all of RUNS, from tests/cases.
+# The folder of another build also gets the runs that follow.
+OTHER_BUILD_RUNS = RUNS + [way_limit]
 
 
 # ============================================================================
@@ -1526,7 +1561,7 @@ class SliceTraffic:
         return self.lookup(bank, shift), self.lookup(1 - bank, shift)
 
 
-def slice_resets(ways):
+def slice_resets(ways, folder):
     """Slice resets in traffic that keeps both event registers and both
     banks' write-backs busy, with the model's classes before and after.
 
@@ -1596,7 +1631,7 @@ def slice_resets(ways):
     plan[SLICE_PLAN_WATCHDOG_US] = 20
     files = {"plan": ["%08x" % word for word in plan], "stimulus": stimulus, "classes": codes}
     for kind, lines in files.items():
-        path = CASES / ("%s_%s.hex" % (name, kind))
+        path = folder / ("%s_%s.hex" % (name, kind))
         path.write_text("\n".join([BANNER] + lines) + "\n")
     print("%-15s lines %6d  lookups %5d  hits %5d  drops %4d" % (
         name, len(stimulus), sum(served(klass) for klass in classes_seen),
@@ -1607,28 +1642,48 @@ def slice_resets(ways):
 SLICE_RUNS = [slice_resets]
 
 
+def arguments():
+    parser = argparse.ArgumentParser(description="Writes the testbench cases from the reference model.")
+    parser.add_argument("--ways", type=int, choices=range(12, 17), metavar="{12..16}",
+                        help="ways of the build under test (default: tp_top's WAYS default)")
+    parser.add_argument("--out", type=pathlib.Path, default=CASES,
+                        help="case folder (default: tests/cases, which the sign-off benches read)")
+    parser.add_argument("names", nargs="*", help="runs to write (default: all, removing stale files)")
+    return parser.parse_args()
+
+
 def main():
-    CASES.mkdir(parents=True, exist_ok=True)
-    ways = rtl_ways()
-    wanted = set(sys.argv[1:])
+    args = arguments()
+    ways = args.ways or rtl_ways()
+    folder = args.out.resolve()
+    folder.mkdir(parents=True, exist_ok=True)
+    wanted = set(args.names)
     written = set()
-    for build in RUNS:
+
+    # The tag slice bench reads tests/cases alone
+    if folder == CASES:
+        runs, slice_runs = RUNS, SLICE_RUNS
+    else:
+        runs, slice_runs = OTHER_BUILD_RUNS, []
+
+    for build in runs:
         case = build(ways)
         if wanted and case.name not in wanted:
             continue
         written.add(case.name)
-        simulation = emit(case)
+        simulation = emit(case, folder)
         print("%-15s eras %d  lines %6d  ops %5d  quota words %s" % (
             case.name, len(case.eras), sum(len(era.lines) for era in case.eras), len(case.script),
             [len(words) for words in simulation.quotas]))
-    for build in SLICE_RUNS:
+
+    for build in slice_runs:
         if wanted and build.__name__ not in wanted:
             continue
-        written.add(build(ways))
+        written.add(build(ways, folder))
 
     # Files of runs that no longer exist
     if not wanted:
-        for path in CASES.glob("*.hex"):
+        for path in folder.glob("*.hex"):
             if not any(path.name.startswith(name + "_") for name in written):
                 path.unlink()
 

@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+# ============================================================================
+# bench_ways.py  Top-level testbench runs at another WAYS
+# ============================================================================
+
+import argparse
+import concurrent.futures
+import re
+import sys
+import time
+from pathlib import Path
+
+from check_common import ROOT, Tally, missing_tools, run_tool, shown
+
+BUILD_TIMEOUT_S = 900
+RUN_TIMEOUT_S   = 120
+
+
+def arguments():
+    parser = argparse.ArgumentParser(description="Runs every case of a folder on tp_top built at other ways.")
+    parser.add_argument("--ways", type=int, choices=range(12, 17), metavar="{12..16}", required=True)
+    parser.add_argument("--cases", type=Path, required=True, help="folder of the cases written for these ways")
+    parser.add_argument("--build", type=Path, required=True, help="folder of the bench's build and logs")
+    parser.add_argument("--top", type=Path, default=ROOT / "rtl/tp_top.sv", help="source of tp_top")
+    parser.add_argument("-j", "--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=RUN_TIMEOUT_S, help="seconds for each run")
+    return parser.parse_args()
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+def plan_ways(plan):
+    """Word 0 of a plan file, or None."""
+    words = [line.strip() for line in plan.read_text().splitlines()
+             if line.strip() and not line.startswith("//")]
+    try:
+        return int(words[0], 16)
+    except (IndexError, ValueError):
+        return None
+
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+def top_at_ways(top, ways, build):
+    """A copy of tp_top's source whose WAYS default is ways, or None.
+
+    Verilator's -G reaches only the top module, and the locked bench
+    instantiates tp_top without an override, so the build compiles this copy
+    in place of the top's own file.
+    """
+    text, count = re.subn(r"^(\s*parameter\s+int\s+WAYS\s*=\s*)\d+", rf"\g<1>{ways}", top.read_text(), flags=re.M)
+    if count != 1:
+        return None
+    copy = build / "tp_top.sv"
+    copy.write_text(text)
+    return copy
+
+
+def build_bench(top, build, jobs):
+    """Verilator's binary of tp_tb, in sign-off's style, and a problem or None."""
+    rtl = [path for path in sorted((ROOT / "rtl").glob("*.sv")) if path.name != "tp_top.sv"]
+    models = sorted((ROOT / "sim").glob("*.v")) + [ROOT / "tb/ICGx1_ASAP7_75t_R.v"]
+    binary = build / "obj/bench"
+    binary.unlink(missing_ok=True)
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
+               "--top-module", "tp_tb", "--build-jobs", str(jobs), "-Mdir", build / "obj", "-o", "bench",
+               *models, *rtl, top, ROOT / "tb/tp_tb.sv"]
+    code, _ = run_tool(command, build / "build.log", BUILD_TIMEOUT_S)
+    if code is None:
+        return binary, f"verilator timed out after {BUILD_TIMEOUT_S} s"
+    if code != 0 or not binary.is_file():
+        return binary, f"verilator exit {code}, see {shown(build / 'build.log')}"
+    return binary, None
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+def run_case(binary, cases, name, build, timeout):
+    """One run as (passed, verdict)."""
+    log = build / f"{name}.log"
+    start = time.monotonic()
+    code, output = run_tool([binary, "+verilator+seed+1", f"+cases={shown(cases)}", f"+test={name}",
+                             "+period_ns=1"], log, timeout)
+    seconds = time.monotonic() - start
+    if code is None:
+        return False, f"timed out after {timeout} s, see {shown(log)}"
+
+    failures = [line for line in output.splitlines()
+                if "BENCH FAIL" in line or line.startswith(("%Error", "%Fatal")) or "Assertion failed" in line]
+
+    # Verilator's own report follows the bench's last line
+    lines = [line for line in output.splitlines() if line.strip() and not line.startswith("- ")]
+    last = lines[-1] if lines else "no output"
+    if code != 0:
+        return False, f"exit {code}, {failures[0] if failures else last}, see {shown(log)}"
+    if failures:
+        more = f" and {len(failures) - 1} more" if len(failures) > 1 else ""
+        return False, f"{failures[0]}{more}, see {shown(log)}"
+    if last != "BENCH PASS":
+        return False, f"last line is '{last}', see {shown(log)}"
+    return True, f"BENCH PASS in {seconds:.1f} s"
+
+
+def main():
+    args = arguments()
+    tally = Tally("bench-ways")
+    cases = args.cases.absolute()
+    build = args.build.absolute()
+    build.mkdir(parents=True, exist_ok=True)
+    start = time.monotonic()
+
+    # Cases of these ways
+    names = []
+    for plan in sorted(cases.glob("*_plan.hex")):
+        name = plan.name[:-len("_plan.hex")]
+        ways = plan_ways(plan)
+        if ways == args.ways:
+            names.append(name)
+        else:
+            tally.item(False, f"{name}: refused, its plan is for {ways} ways and the build has {args.ways}")
+    if not names:
+        tally.not_run(f"runs: no usable case in {shown(cases)}")
+        return tally.finish()
+
+    # Bench with tp_top at these ways
+    tools = missing_tools("verilator")
+    if tools:
+        tally.not_run(f"build: missing {', '.join(tools)}")
+        return tally.finish()
+    top = top_at_ways(args.top.absolute(), args.ways, build)
+    if top is None:
+        tally.not_run(f"build: no single WAYS default in {shown(args.top)}")
+        return tally.finish()
+    binary, problem = build_bench(top, build, args.jobs)
+    if problem:
+        tally.not_run(f"build: {problem}")
+        return tally.finish()
+    tally.note(f"bench built with {shown(args.top)} at WAYS = {args.ways} in {time.monotonic() - start:.0f} s")
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        verdicts = pool.map(lambda name: run_case(binary, cases, name, build, args.timeout), names)
+        for name, (passed, verdict) in zip(names, verdicts):
+            tally.item(passed, f"{name}: {verdict}")
+
+    tally.note(f"{len(names)} runs in {time.monotonic() - start:.0f} s")
+    return tally.finish()
+
+
+if __name__ == "__main__":
+    sys.exit(main())
