@@ -13,7 +13,9 @@ if {![grt::have_routes]} {
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_layer-$max_routing_layer
-detailed_route -output_drc $build_dir/reports/11_drt.drc.rpt -verbose 1
+
+# Markers of every fourth pass, to see where a slow route stands
+detailed_route -output_drc $build_dir/reports/11_drt.drc.rpt -drc_report_iter_step 4 -verbose 1
 
 # The router's own checker should end with no marker. Up to ten are left to
 # the ECO stage, which routes their nets again from a new global route and
