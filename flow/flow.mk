@@ -97,7 +97,7 @@ stage_inputs = $(BUILD_ROOT)/$(1)/$(call stage_input,$(3)).odb flow/scripts/$(2)
                $(wildcard flow/$(1)/$(2).tcl flow/$(1)/$(2)_*.tcl) \
                $(if $(filter $(2),$(LATE_STAGES)),$(LATE_TCL) flow/$(1)/backend.tcl) \
                $(if $(filter $(2),$(HOOKED_STAGES)),$(wildcard flow/$(1)/hooks.tcl)) \
-               $(ROUTED_TCL_$(2)) $(MIRROR_TCL_$(2)) $(PART_TCL_$(2))
+               $(ROUTED_TCL_$(2)) $(MIRROR_TCL_$(2)) $(PART_TCL_$(2)) $(HOOK_TCL_$(1)_$(2))
 
 # The stages after placement time both corners and read the level's
 # back-end settings, and those on routed databases extract
@@ -113,8 +113,10 @@ MIRROR_TCL_cts   := $(MIRROR_TCL_dpl)
 # The tree stage sources its branch balancing
 PART_TCL_cts     := flow/scripts/clock_balance.tcl
 
-# A level may give the shared routing and final stages steps of its own
+# A level may give the shared routing and final stages steps of its own,
+# and the allocator's global route swaps thresholds as the ECO stage does
 HOOKED_STAGES  := grt eco final
+HOOK_TCL_tp_alloc_grt := flow/scripts/threshold.tcl
 
 define level_rules
 $(call synth_rule,$(1))

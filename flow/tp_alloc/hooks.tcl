@@ -148,7 +148,28 @@ proc memory_blockages {} {
   utl::info FLW 356 "$count signal blockages on M5 over the memories"
 }
 
+# ----------------------------------------------------------------------------
+# Threshold swaps on the global route
+# ----------------------------------------------------------------------------
+# The configuration inputs from the top need hold buffers at FF, and on the
+# global route's wires those buffers cost them setup at SS (run record
+# Allocator of Release 1.1: Tree and Global Route). The cells of every path
+# that misses setup at SS, hold buffers among them, move to SLVT as in the
+# ECO stage, so that detailed routing starts from met setup. For the hold
+# delay that it gives up at FF, a SLVT buffer gains more at SS than a
+# removed one, and it keeps its place and wires.
+proc grt_threshold_swaps {} {
+  global setup_margin hold_margin
+  source flow/scripts/threshold.tcl
+  set before [sta::worst_slack -corner slow -max]
+  set floor [expr {min($hold_margin, [sta::worst_slack -corner fast -min])}]
+  set count [slvt_swaps [expr {$setup_margin + 5.0}] $floor 4]
+  utl::info FLW 357 [format "%d cells moved to SLVT; setup %.1f ps, now %.1f ps at SS, hold %.1f ps at FF" \
+    $count $before [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+}
+
 proc grt_route_edits {} {
+  grt_threshold_swaps
   memory_blockages
 }
 
