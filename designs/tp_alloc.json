@@ -1,6 +1,7 @@
 {
   "top": "tp_alloc",
   "files": [
+    "rtl/tp_pkg.sv",
     "rtl/tp_alloc.sv",
     "rtl/tp_alloc_lane.sv",
     "rtl/tp_alloc_curve.sv",

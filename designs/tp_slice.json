@@ -1,6 +1,7 @@
 {
   "top": "tp_slice",
   "files": [
+    "rtl/tp_pkg.sv",
     "rtl/tp_slice.sv",
     "rtl/tp_slice_bank.sv",
     "rtl/tp_slice_hash.sv",

@@ -32,9 +32,9 @@ Allocator partition  tp_alloc   u_alloc                  20,000           8 x fa
 
 The sizing parameter is ``WAYS``, the number of shadow-tag ways, from 12 to 16.
 A set is ``WAYS`` x 16 bits and a miss curve has 17 points in every build.
-``WAYS`` is set on ``tp_top``, which passes it to every tag slice and to the
-allocator. The flow synthesizes every level with one value, the default of
-``tp_top`` unless make is given another (``make WAYS=12``).
+``WAYS`` is set once, in the package ``tp_pkg``, which ``tp_top``, every tag
+slice and the allocator read, so every level of a build, in simulation and
+in each partition's synthesis, has the same value.
 
 Both memories have typical-only timing views, so every figure that rests on
 them is an estimate and carries the 10% typical-view derate.

@@ -33,14 +33,20 @@ LATE_STAGES    := stitch cts grt drt eco final
 FLOW_TCL       := flow/scripts/load.tcl flow/scripts/report.tcl \
                   flow/scripts/pins.tcl flow/scripts/ties.tcl
 STAMP          := flow/scripts/stamp.sh
-include $(FLOW_DIR)/ways.mk
+
+# Every stage's stamp carries the block's WAYS, from the package that every
+# level reads
+WAYS := $(shell sed -n 's/^ *localparam int WAYS *= *\([0-9][0-9]*\);.*/\1/p' $(FLOW_DIR)/../rtl/tp_pkg.sv)
+ifeq ($(filter 12 13 14 15 16,$(WAYS)),)
+$(error rtl/tp_pkg.sv gives WAYS as '$(WAYS)', not a number from 12 to 16)
+endif
 export STAMP_SETTINGS = $(strip $(DONT_USE_CELLS) $(SYNTH_ARGS) $(ABC_AREA) $(ABC_CLOCK_PERIOD_IN_PS) WAYS=$(WAYS))
 
 # ----------------------------------------------------------------------------
 # Inputs of each level
 # ----------------------------------------------------------------------------
 level_sdc = constraints/$(1).sdc $(wildcard constraints/common/*.sdc)
-level_rtl = $(sort $(wildcard rtl/$(1)*.sv)) rtl/tp_regfile_128x64.sv \
+level_rtl = rtl/tp_pkg.sv $(sort $(wildcard rtl/$(1)*.sv)) rtl/tp_regfile_128x64.sv \
             rtl/tp_clock_gate.sv rtl/tp_sync2.sv \
             $(if $(filter tp_alloc,$(1)),rtl/tp_ram_256x64.sv)
 
@@ -48,7 +54,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
        WORK_HOME=$(PROJECT_DIR)/$(BUILD_ROOT)/$(1)/orfs \
        FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(call level_cores,$(1)) \
-       DONT_USE_CELLS='$(DONT_USE_CELLS)' WAYS=$(WAYS) \
+       DONT_USE_CELLS='$(DONT_USE_CELLS)' \
        $(if $(SYNTH_ARGS),SYNTH_ARGS='$(SYNTH_ARGS)') \
        $(if $(ABC_AREA),ABC_AREA=$(ABC_AREA)) \
        $(if $(ABC_CLOCK_PERIOD_IN_PS),ABC_CLOCK_PERIOD_IN_PS=$(ABC_CLOCK_PERIOD_IN_PS))

@@ -2,11 +2,6 @@
 # synth.mk  Synthesis settings shared by the partitions
 # ============================================================================
 
-# Every level is synthesized with the block's WAYS (flow/ways.mk)
-include $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))/ways.mk
-export WAYS
-export VERILOG_TOP_PARAMS     = WAYS $(WAYS)
-
 # Slow corner for mapping; the platform's default corner is the fast one
 export CORNER                 = WC
 export ASAP7_USE_VT           = LVT RVT SLVT

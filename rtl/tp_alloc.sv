@@ -2,10 +2,7 @@
 // tp_alloc.sv  Allocator partition
 // ============================================================================
 
-module tp_alloc #(
-  // Shadow-tag ways, 12 to 16, given by tp_top's WAYS
-  parameter int WAYS = 16
-) (
+module tp_alloc (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [8:0]  evt_0,
@@ -37,6 +34,8 @@ module tp_alloc #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0]  scan_out
 );
+
+  localparam int WAYS = tp_pkg::WAYS;
 
   // Chains are stitched after placement
   assign scan_out = 2'b00;

@@ -2,10 +2,7 @@
 // tp_slice.sv  Tag slice of one port
 // ============================================================================
 
-module tp_slice #(
-  // Shadow-tag ways, 12 to 16, given by tp_top's WAYS
-  parameter int WAYS = 16
-) (
+module tp_slice (
   input  logic         clk,
   input  logic         rst_n,
   input  logic [1:0]   cfg_port,
@@ -24,6 +21,8 @@ module tp_slice #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0]   scan_out
 );
+
+  localparam int WAYS = tp_pkg::WAYS;
 
   localparam logic [4:0] CLASS_DROPPED = 5'd30;
   localparam logic [4:0] CLASS_NONE    = 5'd31;

@@ -2,11 +2,7 @@
 // tp_top.sv  Tier partitioner top level
 // ============================================================================
 
-module tp_top #(
-  // Shadow-tag ways, 12 to 16: passed to every tag slice and the allocator,
-  // and reported in INFO
-  parameter int WAYS = 16
-) (
+module tp_top (
   input  logic         clk,
   input  logic         pclk,
   input  logic         rst_n,
@@ -156,9 +152,7 @@ module tp_top #(
   // Tag slices
   // ==========================================================================
 
-  tp_slice #(
-    .WAYS (WAYS)
-  ) u_slice_0 (
+  tp_slice u_slice_0 (
     .clk              (clk),
     .rst_n            (clk_rst_n),
     .cfg_port         (2'd0),
@@ -175,9 +169,7 @@ module tp_top #(
     .scan_out         (scan_out[1:0])
   );
 
-  tp_slice #(
-    .WAYS (WAYS)
-  ) u_slice_1 (
+  tp_slice u_slice_1 (
     .clk              (clk),
     .rst_n            (clk_rst_n),
     .cfg_port         (2'd1),
@@ -194,9 +186,7 @@ module tp_top #(
     .scan_out         (scan_out[3:2])
   );
 
-  tp_slice #(
-    .WAYS (WAYS)
-  ) u_slice_2 (
+  tp_slice u_slice_2 (
     .clk              (clk),
     .rst_n            (clk_rst_n),
     .cfg_port         (2'd2),
@@ -213,9 +203,7 @@ module tp_top #(
     .scan_out         (scan_out[5:4])
   );
 
-  tp_slice #(
-    .WAYS (WAYS)
-  ) u_slice_3 (
+  tp_slice u_slice_3 (
     .clk              (clk),
     .rst_n            (clk_rst_n),
     .cfg_port         (2'd3),
@@ -236,9 +224,7 @@ module tp_top #(
   // Allocator
   // ==========================================================================
 
-  tp_alloc #(
-    .WAYS (WAYS)
-  ) u_alloc (
+  tp_alloc u_alloc (
     .clk               (clk),
     .rst_n             (clk_rst_n),
     .evt_0             (event_lane[0]),
@@ -346,7 +332,7 @@ module tp_top #(
   tp_top_regs u_regs (
     .clk               (clk),
     .rst_n             (clk_rst_n),
-    .ways              (5'(WAYS)),
+    .ways              (5'(tp_pkg::WAYS)),
     .access_write      (access_write),
     .access_addr       (access_addr),
     .access_wdata      (access_wdata),

@@ -17,11 +17,11 @@ RUN_TIMEOUT_S   = 120
 
 
 def arguments():
-    parser = argparse.ArgumentParser(description="Runs every case of a folder on tp_top built at other ways.")
+    parser = argparse.ArgumentParser(description="Runs every case of a folder on the block built at other ways.")
     parser.add_argument("--ways", type=int, choices=range(12, 17), metavar="{12..16}", required=True)
     parser.add_argument("--cases", type=Path, required=True, help="folder of the cases written for these ways")
     parser.add_argument("--build", type=Path, required=True, help="folder of the bench's build and logs")
-    parser.add_argument("--top", type=Path, default=ROOT / "rtl/tp_top.sv", help="source of tp_top")
+    parser.add_argument("--package", type=Path, default=ROOT / "rtl/tp_pkg.sv", help="source of tp_pkg")
     parser.add_argument("-j", "--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=RUN_TIMEOUT_S, help="seconds for each run")
     return parser.parse_args()
@@ -43,31 +43,30 @@ def plan_ways(plan):
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
-def top_at_ways(top, ways, build):
-    """A copy of tp_top's source whose WAYS default is ways, or None.
+def package_at_ways(package, ways, build):
+    """A copy of tp_pkg's source whose WAYS is ways, or None.
 
-    Verilator's -G reaches only the top module, and the locked bench
-    instantiates tp_top without an override, so the build compiles this copy
-    in place of the top's own file.
+    The locked bench elaborates the block as its files give it, so the build
+    compiles this copy in place of the package's own file.
     """
-    text, count = re.subn(r"^(\s*parameter\s+int\s+WAYS\s*=\s*)\d+", rf"\g<1>{ways}", top.read_text(), flags=re.M)
+    text, count = re.subn(r"^(\s*localparam\s+int\s+WAYS\s*=\s*)\d+", rf"\g<1>{ways}", package.read_text(), flags=re.M)
     if count != 1:
         return None
-    copy = build / "tp_top.sv"
+    copy = build / "tp_pkg.sv"
     copy.write_text(text)
     return copy
 
 
-def build_bench(top, build, jobs):
+def build_bench(package, build, jobs):
     """Verilator's binary of tp_tb, in sign-off's style, and a problem or None."""
-    rtl = [path for path in sorted((ROOT / "rtl").glob("*.sv")) if path.name != "tp_top.sv"]
+    rtl = [path for path in sorted((ROOT / "rtl").glob("*.sv")) if path.name != "tp_pkg.sv"]
     models = sorted((ROOT / "sim").glob("*.v")) + [ROOT / "tb/ICGx1_ASAP7_75t_R.v"]
     binary = build / "obj/bench"
     binary.unlink(missing_ok=True)
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
                "--top-module", "tp_tb", "--build-jobs", str(jobs), "-Mdir", build / "obj", "-o", "bench",
-               *models, *rtl, top, ROOT / "tb/tp_tb.sv"]
+               package, *models, *rtl, ROOT / "tb/tp_tb.sv"]
     code, _ = run_tool(command, build / "build.log", BUILD_TIMEOUT_S)
     if code is None:
         return binary, f"verilator timed out after {BUILD_TIMEOUT_S} s"
@@ -126,20 +125,20 @@ def main():
         tally.not_run(f"runs: no usable case in {shown(cases)}")
         return tally.finish()
 
-    # Bench with tp_top at these ways
+    # Bench with the block at these ways
     tools = missing_tools("verilator")
     if tools:
         tally.not_run(f"build: missing {', '.join(tools)}")
         return tally.finish()
-    top = top_at_ways(args.top.absolute(), args.ways, build)
-    if top is None:
-        tally.not_run(f"build: no single WAYS default in {shown(args.top)}")
+    package = package_at_ways(args.package.absolute(), args.ways, build)
+    if package is None:
+        tally.not_run(f"build: no single WAYS in {shown(args.package)}")
         return tally.finish()
-    binary, problem = build_bench(top, build, args.jobs)
+    binary, problem = build_bench(package, build, args.jobs)
     if problem:
         tally.not_run(f"build: {problem}")
         return tally.finish()
-    tally.note(f"bench built with {shown(args.top)} at WAYS = {args.ways} in {time.monotonic() - start:.0f} s")
+    tally.note(f"bench built with {shown(args.package)} at WAYS = {args.ways} in {time.monotonic() - start:.0f} s")
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         verdicts = pool.map(lambda name: run_case(binary, cases, name, build, args.timeout), names)

@@ -144,7 +144,8 @@ def main():
     tools = [tool for tool in ("iverilog", "vvp") if shutil.which(tool) is None]
 
     # RTL
-    rtl_sources = sorted(Path(args.rtl).resolve().glob("*.sv"))
+    # Icarus needs a package ahead of its users
+    rtl_sources = sorted(Path(args.rtl).resolve().glob("*.sv"), key=lambda path: (not path.stem.endswith("_pkg"), path.name))
     rtl_sources += sorted((ROOT / "sim").glob("*.v"))
     rtl_sources += [ROOT / "tb/ICGx1_ASAP7_75t_R.v", ROOT / "tb/reset_sim_tb.sv"]
     levels = [("rtl", rtl_sources, ["RESET_SIM_RTL"], cases, RTL_TIMEOUT_S)]

@@ -145,10 +145,10 @@ def engine_edges(total_ways, ways):
 
 
 def rtl_ways():
-    text = (ROOT / "rtl" / "tp_top.sv").read_text()
-    found = re.search(r"parameter\s+int\s+WAYS\s*=\s*(\d+)", text)
+    text = (ROOT / "rtl" / "tp_pkg.sv").read_text()
+    found = re.search(r"localparam\s+int\s+WAYS\s*=\s*(\d+)", text)
     if not found:
-        raise SystemExit("gen_cases: no WAYS default in rtl/tp_top.sv")
+        raise SystemExit("gen_cases: no WAYS in rtl/tp_pkg.sv")
     return int(found.group(1))
 
 

@@ -9,7 +9,8 @@ export DESIGN_NICKNAME    = tp_alloc
 export PLATFORM           = asap7
 
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES      = $(sort $(wildcard $(PROJECT_DIR)/rtl/tp_alloc*.sv)) \
+export VERILOG_FILES      = $(PROJECT_DIR)/rtl/tp_pkg.sv \
+                            $(sort $(wildcard $(PROJECT_DIR)/rtl/tp_alloc*.sv)) \
                             $(PROJECT_DIR)/rtl/tp_regfile_128x64.sv \
                             $(PROJECT_DIR)/rtl/tp_ram_256x64.sv \
                             $(PROJECT_DIR)/rtl/tp_clock_gate.sv \

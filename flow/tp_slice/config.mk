@@ -9,7 +9,8 @@ export DESIGN_NICKNAME    = tp_slice
 export PLATFORM           = asap7
 
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES      = $(sort $(wildcard $(PROJECT_DIR)/rtl/tp_slice*.sv)) \
+export VERILOG_FILES      = $(PROJECT_DIR)/rtl/tp_pkg.sv \
+                            $(sort $(wildcard $(PROJECT_DIR)/rtl/tp_slice*.sv)) \
                             $(PROJECT_DIR)/rtl/tp_regfile_128x64.sv \
                             $(PROJECT_DIR)/rtl/tp_clock_gate.sv \
                             $(PROJECT_DIR)/rtl/tp_sync2.sv

@@ -218,7 +218,7 @@ Other targets:
 | `make model-test` | reference model tests (pytest) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench`, `make mutants`, `make coverage` | sign-off function checks at every level |
-| `make bench-ways` | the top-level testbench on `tp_top` built with `WAYS` = 12, over the cases of `tests/cases/ways12` |
+| `make bench-ways` | the top-level testbench on the block built with `WAYS` = 12, over the cases of `tests/cases/ways12` |
 | `make LEVEL-STAGE` | one stage of a level, e.g. `make tp_slice-drt` |
 | `make LEVEL-gds`, `make LEVEL-views` | a level's GDS, and a partition's LEF and Liberty at each corner |
 | `make signoff` | every level to GDS, a whole `signoff run` of each, then the own checks |
