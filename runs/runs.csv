@@ -169,3 +169,7 @@ tp_alloc_power_1,tp_alloc,cts,-9.7,-32.6,10.0,,,4131.6,30927
 tp_alloc_power_1,tp_alloc,grt,-153.0,-1075.6,10.0,0,,4156.1,31196
 tp_alloc_power_grt_2,tp_alloc,grt,-302.7,-4631.1,10.0,0,,4159.7,31233
 tp_alloc_power_grt_3,tp_alloc,grt,-61.2,-968.4,6.4,0,,4156.1,31196
+tp_slice_power_7,tp_slice,grt,3.6,0.0,-3.1,0,,1722.2,10823
+tp_slice_power_7,tp_slice,final,22.0,0.0,10.0,,0,1730.7,10920
+tp_alloc_power_2,tp_alloc,cts,-9.7,-32.6,10.0,,,4131.6,30927
+tp_alloc_power_2,tp_alloc,grt,-3.0,-3.0,-0.1,0,,4156.1,31196
