@@ -142,6 +142,40 @@ changes the route had reached no marker in 12 passes (run record Allocator
 Detailed Route Convergence), so the route of 1.1 converges more slowly; where
 its markers lie has not been read.
 
+Threshold Swaps on the Global Route
+===================================
+
+Run ``tp_alloc_power_2`` rebuilt the allocator from an empty ``build/`` with
+the RTL of ``925e220``, whose synthesis database equals that of ``ccd8aae``
+byte for byte. Its tree stage and hold-buffer moves wrote the same figures as
+``tp_alloc_power_1`` and ``tp_alloc_power_grt_3`` (skew 57.6 ps at SS, the
+same counts of buffers and moves, -61.2 ps before the swaps); the databases
+of the earlier runs are gone, so they were not compared. At the end of the global route stage the
+cells of every path below +5 ps of setup at SS, hold buffers among them, now
+move to SLVT, each swap undone if hold at FF falls below the stage's floor
+(``threshold.tcl``, as in the ECO stage):
+
+::
+
+   [INFO FLW-0353] 1051 hold buffers, 1082 moves in 6 passes
+   [INFO FLW-0357] 425 cells moved to SLVT; setup -61.2 ps, now -3.0 ps at SS, hold -0.1 ps at FF
+
+The SLVT share rose from 13.1% at the tree stage to 15.0%, against 25%. A
+session that reads the saved database and estimates the global route's
+parasitics again reads -30.3 ps at SS instead, on
+``u_curve_points.fraction[2]`` to the write data of lane 5's counter memory,
+a path whose cells are all SLVT already, and +6.4 ps of hold at FF. The
+stage's own figure and this one differ by the clock arrivals of the two
+ends. The cause of that difference has not been found.
+
+The detailed route from this database read these markers after passes 0 to
+16: 14,551, 6,683, 6,218, 2,339, 1,345, 1,044, 772, 709, 562, 443, 241, 164,
+143, 116, 84, 72 and 72, the last passes taking 9 to 13 minutes each. After
+pass 12, 139 of its 159 markers lay in a window of about 15 x 15 um at
+x = 48 to 62 um and y = 3 to 21 um, in the strip between the south edge and
+the memory row. That window holds 155 um2 of cells in 252 um2, 182 of them
+hold buffers of the configuration inputs.
+
 Open
 ====
 
