@@ -176,6 +176,16 @@ x = 48 to 62 um and y = 3 to 21 um, in the strip between the south edge and
 the memory row. That window holds 155 um2 of cells in 252 um2, 182 of them
 hold buffers of the configuration inputs.
 
+A trial in a folder of its own gave every hold buffer two sites of padding
+on each side at both of the stage's legalizations, to spread them in that
+window. It moved the placement of the tree stage's hold buffers as well, and
+the stage ended far worse, so its detailed route was stopped at once:
+
+::
+
+   [INFO FLW-0353] 2905 hold buffers, 1385 moves in 6 passes
+   [INFO FLW-0357] 306 cells moved to SLVT; setup -1056.5 ps, now -286.3 ps at SS, hold -91.3 ps at FF
+
 Open
 ====
 

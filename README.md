@@ -32,16 +32,25 @@ checkout of `dc4b7a2` rebuilds release 1.0, as the release notes say.
 | tp_top | `tp_top_clean_1` | `build/tp_top/signoff` | **SIGNOFF PASS** (30 checks) | SIGNOFF PASS, `build/tp_top/release` |
 
 **Release 1.1, power on the sustained workload, is under way on `main` and
-is not signed off.** At `303baca` its slice is built and signed off alone;
-its allocator meets its tree limits but not setup at global route, and the
-top has not been built with them, so no block figure of 1.1 exists yet. The
-power record (run record Power Record) gives where the power of 1.0 goes and
-what changed. The state at this commit:
+is not signed off.** Its slice is built and signed off alone; its allocator
+is routed but not signed off, and the top has not been built with them, so
+no block figure of 1.1 exists yet. The power record (run record Power
+Record) gives where the power of 1.0 goes and what changed. The state at
+this commit:
 
+- `WAYS` is set once, in the package `tp_pkg`, which the top, every slice,
+  the allocator and each partition's synthesis read (run record WAYS at
+  Every Level). Before, the top used its own `WAYS` only for INFO and the
+  partitions kept 16, so a 12-way build ran 16 ways. `make bench-ways` runs
+  the top-level testbench on a 12-way build with cases from the reference
+  model at 12 ways: 13 of 13 pass, where the RTL before the change failed
+  12. With `WAYS` = 16 the partitions' synthesis databases are unchanged
+  byte for byte, so the layouts below carry the change.
 - The slice's forwarding copies (`loop_set`, `previous_set`, 1,024 flops)
   load only at the edge that selects them, and the payload waits from S3 to
-  S5 in three slots written in turn. With the flow of `303baca`
-  (`tp_slice_power_6`) the slice reads SIGNOFF PASS with 18.67 mW on the
+  S5 in three slots written in turn. Rebuilt from an empty `build/` with the
+  package (`tp_slice_power_7`, flow of `925e220`) the slice reads SIGNOFF
+  PASS (28 checks), with the figures of `tp_slice_power_6`: 18.67 mW on the
   workload, 7.87 mW outside the memories against 10.90 mW in 1.0 (27.8%
   less), setup +22.0 ps at SS, hold +10.0 ps at FF and 2.0% more cell area
   (1,730.7 um2).
@@ -54,16 +63,21 @@ what changed. The state at this commit:
   delay buffer, or takes another leaf buffer size (`flow/README.rst`,
   section Clock Tree). The allocator's tree went from 101.4 to 57.6 ps of
   skew at SS against 70 ps, and the slice's from 53.5 to 34.5 ps against 50.
-- The allocator of `303baca` (`tp_alloc_power_1`) ended its global route at
-  -153.0 ps of setup at SS, on configuration inputs from the top whose hold
-  buffers lie up to 35 um off their path and whose routed nets hold four to
-  five times the capacitance of the placement estimate (run record Allocator
-  of Release 1.1: Tree and Global Route). A second setup repair on the
-  routed wires made it -302.7 ps and was not kept. Moving each hold buffer
-  between its driver and loads before legalization (now in the allocator's
-  global route stage) took the same tree to -61.2 ps. The detailed routes
-  from both were stopped unfinished, the first at 749 markers after 12
-  passes. This is open.
+- The allocator's global route first ended at -153.0 ps of setup at SS
+  (`tp_alloc_power_1`), on configuration inputs from the top whose hold
+  buffers lay up to 35 um off their path (run record Allocator of Release
+  1.1: Tree and Global Route). Its global route stage now moves each hold
+  buffer between its driver and loads before legalization (-61.2 ps), and
+  then swaps the cells of the paths that still miss, hold buffers among
+  them, to SLVT as the ECO stage does: 425 cells, -3.0 ps at SS and -0.1 ps
+  of hold at FF on the stage's own estimate, SLVT share 15.0%
+  (`tp_alloc_power_2`). A new session's estimate on the saved database reads
+  -30.3 ps on an internal path into a counter memory, for a reason not yet
+  found. The detailed route from that database came down to 5 markers
+  after 36 passes, its last markers in a window of about 15 x 15 um of the
+  strip between the south edge and the memory row, which holds 182 of the
+  configuration inputs' hold buffers. Its ECO stage and sign-off had not
+  run at this commit, so the allocator of 1.1 is not signed off.
 - Partition pins stay 72 nm clear of the M5 straps, M5 is closed to signals
   over the allocator's memories after its global route, and its channel
   strap pairs end at the memory row (run record Allocator Detailed Route
@@ -135,6 +149,12 @@ Closed, for release 1.0 unless the 1.1 work is named:
 
 Open:
 
+- The reference model holds a tick raised at A+2 while another is held for
+  an epoch of its own, where the RTL and the specification (section Epoch
+  timer) merge it with the held tick. A model run with ticks every 600
+  cycles and the 16th quota word accepted at A = 2062 started a third epoch
+  at edge 2404 that the RTL does not start. No case of the testbench puts a
+  tick at A+2 with one held, so the benches do not see the difference.
 - The flow now moves partition pins 72 nm clear of the M5 straps, closes M5
   over the allocator's memories to signals after its global route and cuts
   its channel strap pairs to the memory row (run record Allocator Detailed
@@ -145,10 +165,20 @@ Open:
   gap of about 40 ps between the global route's setup estimate and
   extraction stayed as it was. The slice of 1.1 signed off with them
   (`tp_slice_power_6`); the allocator has not.
-- The allocator of 1.1 misses setup at global route by 61 ps on its
-  configuration inputs, with its hold buffers moved onto their paths (see
-  Status); the leads, none tried yet, are in run record Allocator of
-  Release 1.1: Tree and Global Route.
+- The allocator of 1.1 is routed but has not reached its ECO stage or
+  sign-off (see Status). Its configuration inputs from the top need about
+  35 ps of hold delay at FF against the reference register of the port
+  budgets, so about a thousand hold buffers crowd the strip between the
+  south edge and the memory row, where the detailed route spends its last
+  passes. A tree that keeps those registers and the reference register
+  together at both corners would need fewer; padding the hold buffers at
+  legalization made timing far worse (run record Allocator of Release 1.1:
+  Tree and Global Route).
+- The top has not been built with the partitions of 1.1. A trial of its
+  stages to global route with the slice's views of `tp_slice_power_7` and
+  abstracts of the allocator's global route read +0.1 ps of setup at SS and
+  +9.3 ps of hold at FF, and a tap spread of 11.6 ps at SS and 5.9 ps at FF
+  after its tree; it is not a sign-off figure.
 - Repeatability. Release 1.0 was built three times from the same flow
   inputs: the clean release run on an earlier machine, a rebuild on another
   machine of the same kind, and a rebuild on this one, whose slice was
@@ -199,17 +229,18 @@ signoff`, and `make handoff` at `3ad8932` on them.
 | Outline aspect | height to width 1:1 to 1.25:1 | 1.250 (240.19 x 300.24 um) | floorplan |
 | Plain channels | at most 12 um | 8.62 to 10.79 um | make design-checks |
 | Cells | about 110,000, 41 macros | 73,300 at synthesis (tp_slice 9,082 x 4, tp_alloc 29,137, tp_top 7,825), 41 macros | sign-off runs above |
-| Power on the workload (TT) | release 1.1: block outside the memories at least 15% below 1.0 | 1.0: block 122.84 mW (`tp_top_clean_1`), slice 21.71 mW, 10.90 mW outside its memories; 1.1 so far: slice 18.67 mW, 7.87 mW outside its memories (`tp_slice_power_6`); allocator and block not yet signed off | sign-off runs above, run record Power Record |
+| Power on the workload (TT) | release 1.1: block outside the memories at least 15% below 1.0 | 1.0: block 122.84 mW (`tp_top_clean_1`), slice 21.71 mW, 10.90 mW outside its memories; 1.1 so far: slice 18.67 mW, 7.87 mW outside its memories (`tp_slice_power_6`, repeated by `tp_slice_power_7`); allocator and block not yet signed off | sign-off runs above, run record Power Record |
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model tests,
 the reset simulation, sign-off's design, bench, mutant and coverage checks at
-every level, the slice from RTL through global placement with the floorplan
-and flow checks, and sign-off's early checks on every level. It passed its 7
-targets in 21 minutes on 15 cores from a clean clone of `303baca` with an
-empty home, with two partition builds running beside it (later commits:
-documents and the run table, which `make ci` does not read).
+every level, the top-level testbench on a 12-way build (`make bench-ways`),
+the slice from RTL through global placement with the floorplan and flow
+checks, and sign-off's early checks on every level. It passed its 8 targets
+in 19 minutes on 15 cores from a clean clone of `925e220` with an empty home,
+with an allocator route and a slice sign-off running beside it (later
+commits: documents and the run table, which `make ci` does not read).
 
 Other targets:
 
