@@ -8,7 +8,7 @@ SIGNOFF   ?= signoff
 JOBS      ?= 4
 PYTHON    ?= python3
 
-.PHONY: all ci model-test cases reset-sim reset-sim-netlist bench bench-ways mutants coverage early flow help
+.PHONY: all ci model-test cases reset-sim reset-sim-netlist bench bench-extra bench-ways faults mutants coverage early flow help
 all: flow
 
 include flow/flow.mk
@@ -21,7 +21,9 @@ help:
 	@echo "model-test  reference model tests"
 	@echo "cases       regenerate tests/cases from the reference model"
 	@echo "bench       sign-off design and bench checks at every level"
+	@echo "bench-extra top-level testbench runs past the sign-off bench's twelve"
 	@echo "bench-ways  top-level testbench on a 12-way build"
+	@echo "faults      sign-off's planted faults of the levels whose tests need no layout"
 	@echo "mutants     sign-off mutant check at every level"
 	@echo "coverage    sign-off line and branch coverage at every level"
 	@echo "reset-sim   four-state reset simulation of the top (Icarus)"
@@ -59,9 +61,26 @@ bench:
 	    --out build/ci/$$level-bench || exit 1; \
 	done
 
+# The sign-off bench takes twelve runs. The runs past them are the top's and
+# the allocator's [[extra_bench]], which sign-off runs only for mutants and
+# coverage, so they also run here on the RTL as it is.
+bench-extra:
+	$(PYTHON) scripts/bench_ways.py --ways $(WAYS) --cases tests/cases \
+	  --runs-from signoff/tp_top.toml --runs-from signoff/tp_alloc.toml --build build/bench-extra \
+	  --name bench-extra -j $(JOBS)
+
 bench-ways:
 	$(PYTHON) scripts/bench_ways.py --ways $(BENCH_WAYS) --cases $(BENCH_WAYS_CASES) \
 	  --build build/bench-ways -j $(JOBS)
+
+# Each [[fault]] of these levels is an RTL fault that a test must catch
+FAULT_LEVELS := tp_top tp_alloc
+
+faults:
+	@for level in $(FAULT_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only faults -j $(JOBS) \
+	    --out build/ci/$$level-faults || exit 1; \
+	done
 
 mutants:
 	@for level in $(LEVELS); do \
@@ -95,7 +114,7 @@ flow: tp_top-dpl
 # ----------------------------------------------------------------------------
 ci:
 	@passed=0; failed=0; \
-	for target in model-test reset-sim bench bench-ways mutants coverage ci-flow early; do \
+	for target in model-test reset-sim bench bench-extra bench-ways faults mutants coverage ci-flow early; do \
 	  if $(MAKE) --no-print-directory $$target; then \
 	    passed=$$((passed + 1)); echo "ci: $$target passed"; \
 	  else \

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# bench_ways.py  Top-level testbench runs at another WAYS
+# bench_ways.py  Top-level testbench runs at a given WAYS
 # ============================================================================
 
 import argparse
@@ -8,6 +8,7 @@ import concurrent.futures
 import re
 import sys
 import time
+import tomllib
 from pathlib import Path
 
 from check_common import ROOT, Tally, missing_tools, run_tool, shown
@@ -17,14 +18,38 @@ RUN_TIMEOUT_S   = 120
 
 
 def arguments():
-    parser = argparse.ArgumentParser(description="Runs every case of a folder on the block built at other ways.")
+    parser = argparse.ArgumentParser(description="Runs the cases of a folder on the block built at the given ways.")
     parser.add_argument("--ways", type=int, choices=range(12, 17), metavar="{12..16}", required=True)
     parser.add_argument("--cases", type=Path, required=True, help="folder of the cases written for these ways")
     parser.add_argument("--build", type=Path, required=True, help="folder of the bench's build and logs")
     parser.add_argument("--package", type=Path, default=ROOT / "rtl/tp_pkg.sv", help="source of tp_pkg")
     parser.add_argument("-j", "--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=RUN_TIMEOUT_S, help="seconds for each run")
+    parser.add_argument("--name", default="bench-ways", help="name of the tally line")
+    parser.add_argument("--runs-from", type=Path, action="append", default=[], metavar="TOML",
+                        help="run only the top-level testbench's runs of this sign-off configuration's "
+                             "[[extra_bench]] entries; given more than once, every file must list the same runs")
     return parser.parse_args()
+
+
+def extra_runs(config):
+    """Run names (+test=NAME) of the tp_tb entries of [[extra_bench]], and a problem or None."""
+    try:
+        data = tomllib.loads(config.read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        return [], f"{shown(config)} unreadable: {error}"
+    names = []
+    for entry in data.get("extra_bench", []):
+        if entry.get("top") != "tp_tb":
+            continue
+        for plusargs in entry.get("plusargs", []):
+            found = re.fullmatch(r"\+test=(\w+)", plusargs.strip())
+            if not found:
+                return [], f"{shown(config)}: plusargs '{plusargs}' is not a single +test=NAME"
+            names.append(found.group(1))
+    if not names:
+        return [], f"{shown(config)} has no [[extra_bench]] run of tp_tb"
+    return names, None
 
 
 # ----------------------------------------------------------------------------
@@ -106,16 +131,35 @@ def run_case(binary, cases, name, build, timeout):
 
 def main():
     args = arguments()
-    tally = Tally("bench-ways")
+    tally = Tally(args.name)
     cases = args.cases.absolute()
     build = args.build.absolute()
     build.mkdir(parents=True, exist_ok=True)
     start = time.monotonic()
 
+    # Runs that the sign-off configurations give the extra bench
+    wanted = None
+    for config in args.runs_from:
+        names, problem = extra_runs(config)
+        if problem:
+            tally.not_run(f"runs: {problem}")
+            return tally.finish()
+        if wanted is not None and names != wanted:
+            tally.not_run(f"runs: {shown(config)} lists {names}, the configuration before {wanted}")
+            return tally.finish()
+        wanted = names
+    if wanted is not None:
+        absent = [name for name in wanted if not (cases / f"{name}_plan.hex").is_file()]
+        if absent:
+            tally.not_run(f"runs: no plan for {', '.join(absent)} in {shown(cases)}")
+            return tally.finish()
+
     # Cases of these ways
     names = []
     for plan in sorted(cases.glob("*_plan.hex")):
         name = plan.name[:-len("_plan.hex")]
+        if wanted is not None and name not in wanted:
+            continue
         ways = plan_ways(plan)
         if ways == args.ways:
             names.append(name)

@@ -46,6 +46,25 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched by placement after synthesis, and the RTL ties scan_out low"
 
+# Runs of the top-level testbench past the bench's twelve, from the cases'
+# second list (tests/gen_cases.py, EXTRA_RUNS), with the other levels' RTL as
+# the bench has it. They count for mutants and coverage, and not at a release
+# run.
+[[extra_bench]]
+top      = "tp_tb"
+files    = ["rtl/tp_slice.sv", "rtl/tp_slice_bank.sv", "rtl/tp_slice_hash.sv", "rtl/tp_sync2.sv", "rtl/tp_top.sv",
+            "rtl/tp_top_apb_clk.sv", "rtl/tp_top_apb_pclk.sv", "rtl/tp_top_quota.sv", "rtl/tp_top_regs.sv",
+            "rtl/tp_top_station.sv", "tb/tp_tb.sv"]
+plusargs = ["+test=clear_read"]
+
+# A register read that waits through the clear sweep must not count that wait
+# towards its 32 cycles (Chaudiere-TP Specification, section Port priority);
+# bench run clear_read fails when it does
+[[fault]]
+patch   = "tests/cases/faults/clear_wait.patch"
+command = "make bench-extra"
+says    = "against a busy lane returned"
+
 # Power on the sustained workload, between the figures that the bench prints
 [power]
 workload = "test=workload"

@@ -66,6 +66,22 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched by placement after synthesis, and the RTL ties the top's scan_out bits low"
 
+# Runs of the top-level testbench past the bench's twelve, from the cases'
+# second list (tests/gen_cases.py, EXTRA_RUNS). They count for mutants and
+# coverage, and not at a release run.
+[[extra_bench]]
+top      = "tp_tb"
+files    = ["tb/tp_tb.sv"]
+plusargs = ["+test=clear_read"]
+
+# A register read that waits through the clear sweep must not count that wait
+# towards its 32 cycles (Chaudiere-TP Specification, section Port priority);
+# bench run clear_read fails when it does
+[[fault]]
+patch   = "tests/cases/faults/clear_wait.patch"
+command = "make bench-extra"
+says    = "against a busy lane returned"
+
 # Power on the sustained workload, between the figures that the bench prints;
 # the source points under the bump pads are in the included file
 [power]

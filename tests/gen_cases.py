@@ -123,6 +123,13 @@ ACCESS_EDGES = 120
 
 # A counter read beside traffic waits up to 32 cycles for its lane
 COUNTER_WAIT = 40
+READ_PATIENCE = 32
+
+# The clear sweep takes at least 256 cycles from the allocator's release,
+# which is not before edge 0, and ends at or before edge 264. Counter reads
+# wait for it.
+CLEAR_FIRST_END = 256
+CLEAR_LAST_END  = 264
 
 # Latest edge, after its script edge, at which a read reaches the allocator
 SCAN_ARRIVAL_EDGES = 40
@@ -244,6 +251,18 @@ class Op:
         self.deadline = 0
         self.index = 0
         self.behind_scan = False
+        self.after_clear = False
+
+    def first_sample(self):
+        """Edge after which the model's count is a lower bound of a busy read.
+
+        A read that waits for the clear takes the port no earlier than 32
+        edges after the earliest end of the clear, since the wait for the
+        clear does not count towards the 32 cycles of its lane.
+        """
+        if self.after_clear:
+            return CLEAR_FIRST_END + READ_PATIENCE - 1
+        return self.edge
 
 
 class Era:
@@ -316,6 +335,15 @@ class Case:
         op.behind_scan = True
         return op
 
+    def read_after_clear(self, edge, address):
+        """Counter read that reaches the allocator during the clear sweep while
+        its lane has an event at every edge, so that it takes the port 32
+        edges after the clear has ended."""
+        duration = CLEAR_LAST_END - edge + READ_PATIENCE + ACCESS_EDGES + COUNTER_WAIT
+        op = self.op(OP_READ_RANGE, edge, address, duration=duration)
+        op.after_clear = True
+        return op
+
 
 class Simulation:
     """One pass of the model over a case, with APB and quota timing at one extreme."""
@@ -367,7 +395,7 @@ class Simulation:
 
         probes = [op for op in ops if op.code == OP_READ]
         values = {op.index: set() for op in probes}
-        ranges = {op.edge: op for op in ops if op.code == OP_READ_RANGE}
+        ranges = {op.first_sample(): op for op in ops if op.code == OP_READ_RANGE}
         range_ends = {op.deadline: op for op in ops if op.code == OP_READ_RANGE}
         bounds = {}
         taint = set()
@@ -464,7 +492,8 @@ class Simulation:
 
     def check_busy(self, partitioner, op, lane, edges, first):
         """A read that must wait 32 cycles and then take one event's place."""
-        window = range(op.edge, op.deadline + 5)
+        window = range(CLEAR_FIRST_END if op.after_clear else op.edge, op.deadline + 5)
+        first = bisect.bisect_left(edges, window[0])
         if edges[first:first + len(window)] != list(window):
             raise SystemExit("gen_cases: %s op %d reads lane %d, which is idle at some edge of its window"
                              % (self.case.name, op.index, lane))
@@ -1480,6 +1509,39 @@ def way_limit(ways):
     return case
 
 
+def clear_read(ways):
+    """A counter read that waits through the clear sweep beside an event at every edge."""
+    case = Case("clear_read", 1212, ways)
+    rng = case.rng
+    pool = SetPool(rng)
+    read_edge = FLAG_EDGES + 10
+    if read_edge + SCAN_ARRIVAL_EDGES + READ_PATIENCE >= CLEAR_FIRST_END:
+        raise SystemExit("gen_cases: clear_read reaches the allocator too late to wait through the clear")
+
+    # One page of device 0 at every edge on lane 0, so that the word at
+    # position 0 counts one event an edge from the second lookup on
+    busy_last = read_edge + CLEAR_LAST_END + READ_PATIENCE + ACCESS_EDGES + COUNTER_WAIT
+    hot = CycleStream(rng, 0, pool.take(0, 0), 1, busy_last, 0.0)
+    for edge in range(FIRST_LOOKUP, busy_last):
+        case.records(edge, [pack_port(hot.next(), 0), 0, 0, 0])
+    case.read_after_clear(read_edge, counter_address(0, 0, 0, 0))
+    if case.busy + 20 > busy_last:
+        raise SystemExit("gen_cases: clear_read outlasts its traffic")
+
+    # The event that the read displaced, and counted plus lost against sent
+    after = busy_last + 100
+    case.read(after, LOST_EVENT_COUNT)
+    for device in range(4):
+        for position in list(range(ways)) + [16]:
+            for half in (0, 1):
+                case.op(OP_SUM, after, counter_address(0, device, position, half), 0)
+    case.op(OP_SUM, after, LOST_EVENT_COUNT, 0)
+    case.op(OP_CHECK_SUM, after, 0, 0)
+    case.op(OP_END, case.busy + 20)
+    case.watchdog_us = 20
+    return case
+
+
 RUNS = [
     workload, forwarding, conflicts, quota_stall, epoch_config, counter_reads, decay_case,
     resets, presetn_cancel, curves,
@@ -1488,8 +1550,11 @@ RUNS = [
 ]
 
 # The sign-off bench takes at most twelve runs, all of RUNS, from tests/cases.
-# The folder of another build also gets the runs that follow.
-OTHER_BUILD_RUNS = RUNS + [way_limit]
+# Runs past twelve are in EXTRA_RUNS, which the sign-off configurations of
+# the top and the allocator give as a second bench. The folder of another
+# build also gets the runs that follow.
+EXTRA_RUNS = [clear_read]
+OTHER_BUILD_RUNS = RUNS + EXTRA_RUNS + [way_limit]
 
 
 # ============================================================================
@@ -1662,7 +1727,7 @@ def main():
 
     # The tag slice bench reads tests/cases alone
     if folder == CASES:
-        runs, slice_runs = RUNS, SLICE_RUNS
+        runs, slice_runs = RUNS + EXTRA_RUNS, SLICE_RUNS
     else:
         runs, slice_runs = OTHER_BUILD_RUNS, []
 
