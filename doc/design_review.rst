@@ -384,3 +384,40 @@ though no output depends on it.
 
 No short run can catch mutants M4 and M5. Long counters leave survivors of
 this kind, and the bars allow for them.
+
+Faults Outside the Draw
+=======================
+
+One-line faults given from outside sign-off's draw are answered here, each
+with the test that catches it or the reason that no output can show it. A
+fault with a test is also an entry of the sign-off configurations of the
+levels named (a ``[[fault]]`` entry), whose faults check plants it in a copy
+of the project and passes only when the test then fails. They are listed in
+the next table.
+
+=== ========================================== ========== ========================================== ==============================
+ID  Fault                                      Verdict    Answer                                     Covered by
+=== ========================================== ========== ========================================== ==============================
+F1  ``tp_alloc.sv:423``. ``clear_done &&       caught     A counter read that reaches the allocator  bench run clear_read, an extra
+    read_wait != READ_PATIENCE`` made ``||``,             during the clear sweep then takes its      bench of tp_top and tp_alloc
+    so a register read's wait also counts                 lane at the first edge after the clear,    and ``make bench-extra``;
+    during the clear sweep.                               even with an event there, where the        faults check of tp_top and
+                                                          specification starts its 32 cycles only    tp_alloc
+                                                          then (section Port priority). Run
+                                                          clear_read is the one run with a counter
+                                                          read in the clear beside traffic. It
+                                                          sends an event to one counter word at
+                                                          every edge from edge 145 and reads that
+                                                          word from edge 100. The read must return
+                                                          at least the count of 32 edges after the
+                                                          earliest end of the clear, 142. On the
+                                                          fault it returned 114 (run record Counter
+                                                          Read through the Clear Sweep).
+=== ========================================== ========== ========================================== ==============================
+
+Run clear_read is a thirteenth run of the top-level testbench, past the twelve
+that sign-off's bench takes, so it is given to sign-off as an extra bench of
+``tp_top`` and ``tp_alloc``. It counts for the mutant and coverage checks, but
+not at a release run, where the twelve runs bind alone and would not catch F1
+if it were drawn. ``make bench-extra`` runs it in CI on the RTL at its
+``WAYS``, and ``make bench-ways`` runs its 12-way case.

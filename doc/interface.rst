@@ -186,7 +186,7 @@ C6   A register read and other operations on the  The read returns the count aft
      same counter word                            with an earlier read edge and before every later one, so a
                                                   read after the word's scan returns the decayed count.
 C7   A counter read and the clear sweep           The read waits, with ``apb_pready`` low, until the clear has
-                                                  ended.
+                                                  ended. Its 32 cycles of case C4 start only then.
 C8   Events and the clear sweep                   They never meet, because the counter macros are clear before
                                                   the first event.
 ==== ============================================ ==============================================================

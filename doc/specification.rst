@@ -280,7 +280,9 @@ The read port of a lane serves the epoch scan, register reads and events, in
 that order of priority. A register read waits for an edge without an event on
 its lane, and takes the port anyway after waiting 32 cycles. The 32 cycles
 include any wait behind the scan, so a read that has waited that long takes the
-first edge after the scan leaves its lane. An event that
+first edge after the scan leaves its lane. They do not include the wait for the
+clear sweep (`Clear sweep`_): a read that reaches the allocator during the
+clear starts its 32 cycles when the clear has ended. An event that
 loses the port is not counted, and the lane's lost-event count increments.
 
 Clear sweep

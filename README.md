@@ -98,7 +98,10 @@ Closed, for release 1.0 unless the 1.1 work is named:
   (findings R1 to R19, faults V1 and V2, P1 to P14).
 - Reference model with 60 tests, and the top-level testbench with twelve runs,
   passing at every level, also from all-ones and random gate-level starts of
-  the synthesized netlists (gatesim).
+  the synthesized netlists (gatesim). A thirteenth run, clear_read, past the
+  twelve that sign-off's bench takes, is an extra bench of `tp_top` and
+  `tp_alloc` and runs in CI by `make bench-extra` (on the RTL, not at gate
+  level).
 - Mutants at every level (whole sign-off runs): tp_top 29 of 30 and 19 of
   20 in control logic, tp_alloc 28 of 30 and 18 of 20 on the RTL with its
   clock gates (27 of 30 and 19 of 20 on that of 1.0), tp_slice 29 of 30 and
@@ -109,6 +112,14 @@ Closed, for release 1.0 unless the 1.1 work is named:
   proof that redraws an equivalent mutant gives up after about a minute, so
   these counts can vary from one machine to another. Every survivor is
   answered in the design review, section Mutants Left by the Benches.
+- Faults given from outside the draw are answered in the design review,
+  section Faults Outside the Draw. F1, the register read's wait counted
+  during the clear sweep (`tp_alloc.sv` line 423, `&&` made `||`), fails run
+  clear_read (a count of 114 against at least 142), and sign-off's faults
+  check of `tp_top` and `tp_alloc` plants it (`make faults`, in CI). The
+  specification's section Port priority leaves the wait for the clear out of
+  the 32 cycles (run record Counter Read through the Clear Sweep). The
+  mutant and coverage figures above are the same with the extra run.
 - Line and branch coverage at every level, in CI (tp_top 99.0% and 97.2%,
   tp_alloc 98.5% and 97.1%, tp_slice 99.4% and 98.4%). The points left are
   listed under Open.
@@ -198,6 +209,10 @@ Open:
   without them (13.4 ps at SS, 9.6 ps at FF); holding pre-routed H-tree
   wires through routing failed in an earlier pass (run record Top H-tree Tap
   Spread after Routing).
+- At a release run sign-off counts only the twelve runs of the bench, not
+  the extra benches, so run clear_read does not bind there and the twelve
+  runs alone would not catch the fault of the clear sweep above if sign-off
+  drew it.
 - Coverage points not reached: the 32-bit count saturation (about 4 x 10^9
   events), the `fill_write` lines used only when `WAYS` is below 16, default
   arms of complete case statements, and an APB acknowledge that is still high
@@ -249,7 +264,9 @@ Other targets:
 | `make model-test` | reference model tests (pytest) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench`, `make mutants`, `make coverage` | sign-off function checks at every level |
+| `make bench-extra` | the top-level testbench's runs past sign-off's twelve, those of the extra benches of `tp_top` and `tp_alloc`, on the RTL |
 | `make bench-ways` | the top-level testbench on the block built with `WAYS` = 12, over the cases of `tests/cases/ways12` |
+| `make faults` | sign-off's faults check of `tp_top` and `tp_alloc`: each planted RTL fault must fail its test |
 | `make LEVEL-STAGE` | one stage of a level, e.g. `make tp_slice-drt` |
 | `make LEVEL-gds`, `make LEVEL-views` | a level's GDS, and a partition's LEF and Liberty at each corner |
 | `make signoff` | every level to GDS, a whole `signoff run` of each, then the own checks |
