@@ -249,13 +249,15 @@ signoff`, and `make handoff` at `3ad8932` on them.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model tests,
-the reset simulation, sign-off's design, bench, mutant and coverage checks at
-every level, the top-level testbench on a 12-way build (`make bench-ways`),
-the slice from RTL through global placement with the floorplan and flow
-checks, and sign-off's early checks on every level. It passed its 8 targets
-in 19 minutes on 15 cores from a clean clone of `925e220` with an empty home,
-with an allocator route and a slice sign-off running beside it (later
-commits: documents and the run table, which `make ci` does not read).
+the reset simulation, sign-off's design and bench checks at every level, the
+top-level testbench's runs past sign-off's twelve (`make bench-extra`), the
+top-level testbench on a 12-way build (`make bench-ways`), sign-off's planted
+faults of `tp_top` and `tp_alloc` (`make faults`), sign-off's mutant and
+coverage checks at every level, the slice from RTL through global placement
+with the floorplan and flow checks, and sign-off's early checks on every
+level. It passed its 10 targets in 22 minutes on 15 cores from a clean clone
+of `b49ca8a` with an empty home (later commits: documents, which `make ci`
+does not read).
 
 Other targets:
 
